@@ -76,6 +76,10 @@ export POST_RESIZE_TCL       = $(TOP_FLOW)/resize_hook.tcl
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 15
 export TNS_END_PERCENT       = 100
+# Design repair keeps 20% below the slew and capacitance limits, since
+# global routing left 19 drivers up to 22 ps over the 320 ps limit at SS.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # Scan
 # Chains 16 to 18 take the core_clk flops in three bands, chain 19 the hclk

@@ -50,9 +50,12 @@ set block [ord::get_db_block]
 
 # Tree slew
 # Some branch drivers reach loads 40 to 90 um away, and legalization moves
-# others off their branch point, which gives more than 60 ps at SS. Every
-# driver with a load over 50 ps first becomes BUFx16f. Where a load is still
-# over 60 ps, the loads more than 25 um from the driver get one repeater,
+# others off their branch point, which gives more than 60 ps at SS. The
+# placement estimate here reads low: with a repeater threshold of 60 ps no
+# repeater was placed, yet after global routing one register clock pin had
+# 66.8 ps at SS and 62.2 ps at TT. So every driver with a load over 45 ps
+# first becomes BUFx16f, and where a load is still over 50 ps, the loads more
+# than 25 um from the driver get one repeater,
 # halfway between the driver and their centroid. One round only, since a
 # repeater on a repeater adds a stage that the rest of the tree lacks.
 proc clock_net_slew { net } {
@@ -85,7 +88,7 @@ proc slow_clock_nets { limit } {
 }
 
 set upsized 0
-foreach net [slow_clock_nets 50.0] {
+foreach net [slow_clock_nets 45.0] {
   set driver [clock_net_driver $net]
   if { [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L" } {
     replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
@@ -96,7 +99,7 @@ estimate_parasitics -placement
 
 set reach [ord::microns_to_dbu 25.0]
 set repeaters 0
-foreach net [slow_clock_nets 60.0] {
+foreach net [slow_clock_nets 50.0] {
   set driver [clock_net_driver $net]
   lassign [$driver getLocation] driver_x driver_y
   set far {}

@@ -1,5 +1,24 @@
 # frlt_lane, timing views for the top
-# write_timing_model would count the clock pins' driving cell into every arc, while the top
-# drives those pins from its own clock tree, so the views are written with ideal clock drive.
+# The top drives the clock ports from its own tree, and write_timing_model would add the common
+# driving cell to every arc from them, so these ports are given an ideal drive.
+set ::frlt_clock_ports {rclk core_clk}
+
+# Functional constraints
+# OpenSTA's set_drive leaves an earlier driving cell in force, so the common driving cell is kept
+# off the clock ports while the functional constraints are read.
+rename set_driving_cell frlt_set_driving_cell
+proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_name $port] ni $::frlt_clock_ports} {
+            lappend ports $port
+        }
+    }
+    frlt_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
 source [file join [file dirname [info script]] frlt_lane.func.sdc]
-set_drive 0 [get_ports {rclk core_clk}]
+rename set_driving_cell {}
+rename frlt_set_driving_cell set_driving_cell
+
+# Clock ports
+set_drive 0 [get_ports $::frlt_clock_ports]

@@ -206,6 +206,7 @@ ci-flow: global-place-lane
 
 LANE_PLACED_ODB := $(LANE_RESULTS)/3_3_place_gp.odb
 include tests.mk
+include signoff.mk
 
 # ---------------------------------------------------------------------------
 # Housekeeping
@@ -215,6 +216,7 @@ include tests.mk
 help:
 	@echo "lane partition: synth-lane floorplan-lane global-place-lane place-lane cts-lane grt-lane route-lane"
 	@echo "                final-lane abstract-lane report-lane corners-lane ci-flow clean-lane"
+	@echo "sign-off:       signoff signoff-lane signoff-top checks-lane checks-top handoff"
 
 clean-lane:
 	rm -rf $(LANE_BUILD)

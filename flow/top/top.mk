@@ -59,6 +59,7 @@ TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl
 TOP_ROUTE_INPUTS := flow/top/route_hook.tcl
+TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
 TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOORPLAN_INPUTS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE_PNR))
@@ -68,8 +69,9 @@ TOP_CTS_KEY := $(call content_key,$(TOP_CTS_INPUTS),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call content_key,$(TOP_ROUTE_INPUTS),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(TOP_GRT_KEY)
 TOP_FINAL_KEY := $(TOP_GRT_KEY)
+TOP_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(TOP_FINAL_KEY))
 
-.PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top final-top
+.PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top final-top views-top
 .PHONY: cells-top ir-top report-top corners-top image-top check-floorplan-top
 
 synth-top: $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
@@ -80,9 +82,10 @@ cts-top: $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 grt-top: $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 route-top: $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 final-top: $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+views-top: $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
 
 # Each stage clears the stamps of the stages after it
-top_clear_from = rm -f $(foreach stage,$(wordlist $(1),8,synth floorplan global_place place cts grt route final),$(TOP_STAMPS)/$(stage).*)
+top_clear_from = rm -f $(foreach stage,$(wordlist $(1),9,synth floorplan global_place place cts grt route final views),$(TOP_STAMPS)/$(stage).*)
 
 $(LANE_INTERFACE_LIB): rtl/frlt_lane.sv flow/top/lane_interface_lib.py
 	mkdir -p $(dir $@)
@@ -153,6 +156,25 @@ $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 		ADDITIONAL_GDS="$(LANE_GDS)" GDS_ALLOW_EMPTY="fakeregfile_128x64" do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	touch $@
+
+# Views for the chip: a LEF abstract and one Liberty view a corner. Each corner
+# gets a session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := slow typical fast
+
+$(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+	$(call top_clear_from,9)
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_VIEW_CORNERS); do \
+		$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" run \
+			RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEW_OUT=$(TOP_VIEWS); \
+		test -s $(TOP_VIEWS)/frlt_top_$$corner.lib; \
+	done
+	test -s $(TOP_VIEWS)/frlt_top.lef
 	touch $@
 
 # Cells of the synthesized top by unit

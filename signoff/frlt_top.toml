@@ -61,6 +61,13 @@ reason = "asynchronous core reset pin, synchronized by three flops in core_clk"
 
 [[crossing]]
 scheme = "other"
+from = ["lane*_rst_n"]
+to = ["u_lane*.rclk_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes straight to its partition's asynchronous reset pin, where three flops synchronize it in rclk and three more in core_clk; the partition's own sign-off checks that structure"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so in shift the pin drives the core resets directly as a timed test input"

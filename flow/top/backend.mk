@@ -15,5 +15,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
 	HB4xp67_ASAP7_75t_L
 
+# Hold margin of the shift-mode repair after the hclk tree is balanced
+export SHIFT_HOLD_MARGIN = 15
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/route_hook.tcl

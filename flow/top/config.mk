@@ -91,5 +91,9 @@ export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk hclk
 export SCAN_TEST_PORTS   = test_clk test_mode
 export SCAN_SYNC_STAGE1  = sync_stage1
 export SCAN_CHAIN_FILE   = $(TOP_BUILD)/scan_chains.tsv
+# Synthesis ties SE and SI low, because an open scan pin reads as a free
+# input in the equivalence check, and every register then differs from the
+# stitched netlist.
+export SYNTH_TIE_SCAN_PINS = 1
 
 include $(TOP_FLOW)/backend.mk

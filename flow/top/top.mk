@@ -52,13 +52,14 @@ TOP_SDC_FILES := $(TOP_SDC) $(addprefix $(dir $(TOP_SDC)),frlt_common.sdc frlt_t
 
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC_FILES) \
 	$(LANE_LIB_SLOW) flow/top/config.mk \
-	flow/common/synth.tcl flow/common/synth_canonicalize.tcl
+	flow/common/synth.tcl flow/common/synth_canonicalize.tcl flow/common/scan_flops.v
 TOP_FLOORPLAN_INPUTS := $(LANE_LEF) $(LANE_LIB_FAST) flow/top/floorplan.py flow/top/floorplan_hook.tcl \
 	flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_enable.tcl
 TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
-TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl
-TOP_ROUTE_INPUTS := flow/top/route_hook.tcl
+TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
+	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
+TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
 TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
@@ -127,9 +128,14 @@ $(TOP_STAMPS)/place.$(TOP_PLACE_KEY): | $(TOP_STAMPS)/global_place.$(TOP_GLOBAL_
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The tree, then the shift-mode balance of the hclk tree and shift hold repair
 $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 	$(call top_clear_from,5)
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" do-4_1_cts do-4_cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" do-4_1_cts
+	rm -f $(TOP_RESULTS)/4_2_cts_shift.odb
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/shift_balance.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	cp $(TOP_RESULTS)/4_2_cts_shift.odb $(TOP_RESULTS)/4_cts.odb
 	touch $@
 
 # From global routing on, the port delays have reference pins behind the
@@ -141,10 +147,14 @@ $(TOP_STAMPS)/grt.$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-5_1_grt
 	touch $@
 
+# Detailed routing, then any net that the router's last report still names is
+# routed again
 $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 	$(call top_clear_from,7)
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) \
-		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-5_2_route
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, GDS and the files that sign-off reads

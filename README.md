@@ -56,8 +56,15 @@ checks on the RTL, the four-state simulation, the partition through global place
 and the early sign-off runs of both levels (the top on a netlist synthesized against a pins-only view of the partition,
 since CI builds no partition views). It took 17 minutes on a clean checkout with an empty HOME. The top's floorplan check
 (`make check-floorplan-top`) needs the partition's views and runs outside CI. `make synth-lane place-lane cts-lane route-lane final-lane abstract-lane` builds the
-partition to GDS and its views, and the matching `-top` targets build the top. Every result is rebuilt from the committed
-files into `build/`.
+partition to GDS and its views, and the matching `-top` targets (through `final-top views-top`) build the top. Every
+result is rebuilt from the committed files into `build/`.
+
+`make signoff` rebuilds both levels from a clean checkout, runs `signoff run` on each level into `build/signoff/`, runs
+the project's own scripts on the routed layouts into `build/checks/`, and copies the hand-off views of each level (GDS,
+LEF, Liberty for each corner, netlist, SPEF, and the SDC of both modes) into `build/handoff/`. It takes a few hours.
+`make -k signoff` runs every step and ends by naming each step that did not pass. Only SIGNOFF PASS counts as passed.
+Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a flow target builds for real; only `make -n
+signoff` is guarded.
 
 ## Tools the project needs
 

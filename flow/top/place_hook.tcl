@@ -27,3 +27,13 @@ source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # Supplies of the port and scan output buffers
 global_connect
+
+# The constant nets that held SE and SI low in the netlist are empty now, and
+# the router refuses an unrouted ground net
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "GROUND" && ![$net isSpecial]
+       && [$net getITermCount] == 0 && [$net getBTermCount] == 0 } {
+    utl::info FLW 982 "removed empty constant net [$net getName]"
+    odb::dbNet_destroy $net
+  }
+}

@@ -99,7 +99,7 @@ netlist. Pattern generation is left to the chip's test flow.
 Physical
 ========
 
-The top is about 325 by 108 um, to be confirmed by the first placed layout.
+The top is 323.136 by 107.730 um.
 Lane pins are on the south edge, lanes 0 to 3 from west to east in the PHY's
 pin order, with each lane's clock between its data bits 17 and 18. The north
 edge carries ``core_clk``, the capture stream and the trigger, and the west
@@ -123,10 +123,16 @@ Hand-off
 The repository's Makefile builds these views from a clean checkout:
 
 * GDS and LEF of the lane partition and of the top;
-* Liberty timing views of the partition, at the slow and fast corners;
+* Liberty timing views of both levels at the slow, typical and fast corners,
+  each written in a session that has only its corner loaded, with the clock
+  ports undriven;
 * the netlists and extracted parasitics (SPEF);
 * SDC for the functional and shift modes at each level;
 * the Gray-bus report of the elastic buffers' pointer timing.
 
-Figures that rest on the SRAM, which has a typical timing view only, are
-estimates.
+``make signoff`` collects them under ``build/handoff/``. Note that the SDC
+places the port delays at the registers' mean clock arrival through
+``at_mean_arrival``, a procedure of the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which a reader of the SDC must load too. The top's
+slow and fast views time the SRAM's arcs at typical, because the SRAM has a
+typical timing view only, and figures that rest on it are estimates.

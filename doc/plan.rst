@@ -894,7 +894,10 @@ the top carries the bump spacing. The chip feeds each rail through bumps 50 um
 apart, and each bump is modelled by feed points on the M9 straps under its
 16 um pad. The SRAMs are taken at 5 mW each. The four draw 20 mW in about
 54 × 34 um, nearly 11 W/mm², which is almost seven times the 1.6 W/mm² we plan
-for the logic, so the top grid is denser over them. The drop is checked on the
+for the logic, so the top grid is denser over them (M5 to M7 straps at 1.08,
+2.7 and 2.7 um pitch over the cluster). The M8 and M9 mesh has 1.6 um straps at
+a 4 um pitch. At 8 um the first routed top read 2.76% on VSS at the cluster,
+which lies about 30 um from the nearest VSS bumps. The drop is checked on the
 floorplanned top before the RTL is frozen.
 
 
@@ -936,7 +939,15 @@ it. The tree builder would otherwise put them on a separate macro tree with
 its own arrival, and the E0 to E1 paths would lose the skew.
 
 ``hclk`` drives only ``frlt_ahb`` and the slave's side of the synchronizers,
-from the west edge.
+from the west edge. Its own tree is short (about 95 ps at SS), but in shift
+``test_clk`` drives every clock mux, and the core tree reaches its registers
+about 575 ps after ``test_clk``. The AHB-to-core paths would then miss hold by
+about 400 ps, and the AHB port registers would stand far from the clock's
+mean arrival. So a chain of buffers between the ``hclk`` mux and its tree
+brings the ``hclk`` registers to within 15 ps of the core registers' mean in
+shift, at SS. In function ``hclk`` is asynchronous to ``core_clk`` and its
+port budgets follow its own mean arrival, so the extra insertion (about
+510 ps at SS) costs nothing there.
 
 
 Scan

@@ -100,3 +100,33 @@ the cause and the fix of each.
      - 0
      - 1,408 router violations after iteration 2
      - 53.4% utilization
+   * - top-grt-2, top-route-2
+     - 734925a (partition views before b63ea5b)
+     - frlt_top, partition 53.46 um tall
+     - final, GDS; sign-off without bench, coverage and mutants (top-signoff-1)
+     - +37.5 core_clk at global route; +45.4 (sign-off, func)
+     - 0
+     - +15.0 at global route; +8.3 func, -409 shift (sign-off)
+     - 0
+     - 1 (router), drc PASS on 73 windows
+     - 3,128
+   * - top-grt-3
+     - 9401da1
+     - frlt_top
+     - global route; detailed route stopped for top-grt-4
+     - +55.0 core_clk
+     - 0
+     - +15.0
+     - 0
+     - 1,413 router violations after iteration 1
+     - 53.7% utilization
+   * - top-grt-4
+     - 3b677dd
+     - frlt_top, scan pins tied in synthesis, hclk balanced in shift, 4 um mesh
+     - global route
+     - +54.8 core_clk
+     - 0
+     - +14.1
+     - 0
+     - not run
+     - 3,137

@@ -35,7 +35,7 @@ SIGNOFF_STATUS = $(CHECKS_OUT)/status
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) $(SIGNOFF_DRY_RUN) abstract-lane
-	$(MAKE) $(SIGNOFF_DRY_RUN) final-top views-top
+	$(MAKE) $(SIGNOFF_DRY_RUN) final-top eco-top views-top
 	status=0; $(MAKE) signoff-steps || status=$$?; \
 		$(MAKE) --no-print-directory signoff-summary && exit $$status
 

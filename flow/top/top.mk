@@ -60,6 +60,7 @@ TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
 TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl
+TOP_ECO_INPUTS := flow/top/eco.tcl
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
 TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
@@ -70,9 +71,10 @@ TOP_CTS_KEY := $(call content_key,$(TOP_CTS_INPUTS),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call content_key,$(TOP_ROUTE_INPUTS),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(TOP_GRT_KEY)
 TOP_FINAL_KEY := $(TOP_GRT_KEY)
-TOP_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(TOP_FINAL_KEY))
+TOP_ECO_KEY := $(call content_key,$(TOP_ECO_INPUTS),$(TOP_FINAL_KEY))
+TOP_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(TOP_ECO_KEY))
 
-.PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top final-top views-top
+.PHONY: synth-top floorplan-top global-place-top place-top cts-top grt-top route-top final-top eco-top views-top
 .PHONY: cells-top ir-top report-top corners-top image-top check-floorplan-top
 
 synth-top: $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
@@ -83,10 +85,11 @@ cts-top: $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 grt-top: $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 route-top: $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 final-top: $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+eco-top: $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
 views-top: $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
 
 # Each stage clears the stamps of the stages after it
-top_clear_from = rm -f $(foreach stage,$(wordlist $(1),9,synth floorplan global_place place cts grt route final views),$(TOP_STAMPS)/$(stage).*)
+top_clear_from = rm -f $(foreach stage,$(wordlist $(1),10,synth floorplan global_place place cts grt route final eco views),$(TOP_STAMPS)/$(stage).*)
 
 $(LANE_INTERFACE_LIB): rtl/frlt_lane.sv flow/top/lane_interface_lib.py
 	mkdir -p $(dir $@)
@@ -175,8 +178,21 @@ $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typical fast
 
-$(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+# ECO on the routed database, then the final report and the GDS again
+$(TOP_STAMPS)/eco.$(TOP_ECO_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	$(call top_clear_from,9)
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-6_report
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" \
+		ADDITIONAL_GDS="$(LANE_GDS)" GDS_ALLOW_EMPTY="fakeregfile_128x64" do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	touch $@
+
+$(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
+	$(call top_clear_from,10)
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
 		$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" run \

@@ -130,3 +130,13 @@ the cause and the fix of each.
      - 0
      - not run
      - 3,137
+   * - top-route-3, top-signoff-3
+     - 3b677dd, ECO 7189333
+     - frlt_top
+     - final, GDS, ECO, views; whole sign-off (SIGNOFF PASS)
+     - +70.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (router), drc PASS
+     - 3,137

@@ -21,6 +21,10 @@ and are not kept.
      - placed top with ``u_lane1`` moved 10 um east and ``u_sram1`` mirrored
      - exit 1, seven failures (13.888 um channel, three SRAMs in MY, and
        others)
+   * - ``scripts/check_floorplan_top.py``, wire checks on the routed top
+     - copy of the script with the top signal layer set to M5
+     - exit 1, three failures (1,140 nets with wires above M5, pins on M6,
+       routing layer setting)
    * - ``scripts/gray_report.sh``
      - ``--limit 100`` on the placed partition; a netlist without the pointers
      - exit 1 (bits at 121.8 ps); "No first stage found", exit 1

@@ -52,6 +52,16 @@ def box_of(rect):
     return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
 
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            yield path_shape.shape
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True, help="placed database")
@@ -109,10 +119,7 @@ def main():
                     wires.add(net.getName())
         wire = net.getWire()
         if wire is not None and not supply:
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(wire)
-            shape = odb.dbShape()
-            while decoder.next(shape):
+            for shape in wire_shapes(wire):
                 layer = shape.getTechLayer()
                 if layer is not None and layer.getName() in KEEPOUT_LAYERS and overlaps(box_of(shape.getBox()), keepout):
                     wires.add(net.getName())
@@ -222,10 +229,7 @@ def main():
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(net.getWire())
-        shape = odb.dbShape()
-        while decoder.next(shape):
+        for shape in wire_shapes(net.getWire()):
             layer = shape.getTechLayer()
             if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > level:
                 high.add(net.getName())

@@ -70,7 +70,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY         = 0.62
+# The top's own cells fill a fifth of the area that the partitions and SRAMs
+# leave, but at a target density of 0.62 the register file and the matchers
+# packed into a few bins, which the tree, hold and repair buffers then filled
+# to 90 to 100%, and detailed routing started from 20,058 violations there.
+# A target of 0.40 spreads them, and a site of padding on each side in
+# detailed placement keeps pin access free for the buffers added later.
+export PLACE_DENSITY         = 0.40
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_hook.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/resize_hook.tcl
 export SETUP_SLACK_MARGIN    = 0

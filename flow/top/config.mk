@@ -78,6 +78,9 @@ export MAX_ROUTING_LAYER     = M7
 # detailed placement keeps pin access free for the buffers added later.
 export PLACE_DENSITY         = 0.40
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# Clock gates whose registers spread wider than this are split by region
+# after global placement (icg_clone.tcl), so that no gated tree spans more.
+export ICG_CLONE_SPAN        = 30
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_hook.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/resize_hook.tcl
 export SETUP_SLACK_MARGIN    = 0

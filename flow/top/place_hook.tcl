@@ -23,6 +23,8 @@ foreach {prefix port} $muxes {
   }
 }
 
+source $::env(TOP_FLOW)/icg_clone.tcl
+
 source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # Supplies of the port and scan output buffers

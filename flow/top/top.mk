@@ -55,7 +55,7 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC_FILES) \
 	flow/common/synth.tcl flow/common/synth_canonicalize.tcl flow/common/scan_flops.v
 TOP_FLOORPLAN_INPUTS := $(LANE_LEF) $(LANE_LIB_FAST) flow/top/floorplan.py flow/top/floorplan_hook.tcl \
 	flow/top/pins.tcl flow/top/pdn.tcl flow/common/scan_enable.tcl
-TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl
+TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl flow/top/icg_clone.tcl
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc

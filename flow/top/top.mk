@@ -59,7 +59,7 @@ TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl flow
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
-TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl
+TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl
 TOP_ECO_INPUTS := flow/top/eco.tcl
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
@@ -143,7 +143,7 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY)
 
 # From global routing on, the port delays have reference pins behind the
 # clock muxes, where the stock metrics report never ends, so it is skipped.
-TOP_LATE = SKIP_REPORT_METRICS=1
+TOP_LATE = SKIP_REPORT_METRICS=1 PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/top/fastroute.tcl
 
 $(TOP_STAMPS)/grt.$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	$(call top_clear_from,6)

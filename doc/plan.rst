@@ -845,6 +845,15 @@ at the west end of the north strip. Data thus runs north out of the partitions
 and inwards to the SRAMs. The write side has two transport stages and no
 latency target, while the latency-bound read path stays in the centre.
 
+The top's own cells fill only about a fifth of the area that the partitions
+and SRAMs leave (3,649 um² of 18,782 um² at global placement), so the
+placement density target is set low, at 0.40, with one site of padding on
+each side of every cell in detailed placement. At 0.62 the register file and
+the matchers packed 5 um bins to 0.71 after placement, and the tree, hold and
+repair buffers then filled them to 0.9 to 1.0, where detailed routing
+started from about 20,000 violations. At 0.40 the densest such bin is 0.50
+after placement and 0.85 at global routing.
+
 Pins
 ----
 
@@ -886,6 +895,13 @@ Routing layers and power
 
 Partitions route M1 to M6. The top routes signals up to M7, and M8 and M9
 carry power only.
+
+The top's global routing takes less of M2 to M4 than the platform's flat
+0.25 allows (adjustments of 0.50 on M2, 0.45 on M3 and M4, 0.25 on M5 and M6
+and 0.15 on M7). With the flat setting M5 carried 7% of its tracks and M7
+0.3%, while detailed routing's violations at ten matchers were mostly metal
+spacing on M3 and M4 and cut spacing on V3 and V4. With the adjustments M5
+carries 18% and M7 5%, for 16% more wire.
 
 The partition grid is M1 and M2 rails with M5 and M6 straps, and its M6 straps
 are its supply pins. The top grid has rails in its own rows, the same M5 and
@@ -943,6 +959,20 @@ The SRAM clock pins (``wclk`` and ``rclk``, both on ``core_clk``) are taken off
 the clock net before the tree is built and joined to the register tree after
 it. The tree builder would otherwise put them on a separate macro tree with
 its own arrival, and the E0 to E1 paths would lose the skew.
+
+Each configuration word of the register file has its own clock gate, and a
+word's bits sit beside the matcher logic of their byte lanes, so one gate
+clocks 32 to 35 registers spread over up to 125 um of the die's width.
+Global placement puts the 92 word gates together in the middle of the
+register file, and the tree builder then ran 92 gated trees out of one spot,
+where global routing's early iterations carried ten times the clock layers'
+capacity. After global placement every gate whose registers spread wider than
+30 um is therefore split by region: its registers are taken in order of x
+and cut into groups no wider than 30 um, and each further group gets a copy
+of the gate on the same clock, enable and test-enable nets, at the group's
+centre. Every copy gates the same clock by the same enable, so the function
+is unchanged and the equivalence check proves the copies as enables. At ten
+matchers 99 gates get 282 copies.
 
 ``hclk`` drives only ``frlt_ahb`` and the slave's side of the synchronizers,
 from the west edge. Its own tree is short (about 95 ps at SS).

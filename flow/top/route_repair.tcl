@@ -28,7 +28,12 @@ utl::info FLW 985 "route repair: [llength $names] nets in [file tail $report]"
 if { [llength $names] } {
   global_route -start_incremental
   foreach name $names {
-    set net [$block findNet [string map {\\ {}} $name]]
+    # The report escapes brackets; a bus bit of the top keeps the escapes in
+    # the database, a net inside a unit does not
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if { $net eq "NULL" } {
       utl::error FLW 986 "route repair: no net $name"
     }

@@ -170,3 +170,33 @@ the cause and the fix of each.
      - 0
      - 20,058, 5,010, 4,324, 1,119, 498 router violations after passes 0 to 4
      - 32,514 cells (without taps) at global route
+   * - top-trial-2
+     - da926af (partition of lane-route-3)
+     - frlt_top, placement density 0.40 and one site of padding
+     - detailed route stopped in its second pass
+     - +0.4 core_clk at global route (flow's estimate)
+     - 0
+     - +15.0 after repair (flow's estimate)
+     - 0
+     - 14,678 after pass 0
+     - 32,226 placed cells at global route
+   * - top-trial-3
+     - 50108ed (partition of lane-route-3)
+     - frlt_top, as top-trial-2 with clock gates split by region
+     - detailed route stopped in its second pass
+     - +12.9 core_clk at global route (flow's estimate)
+     - 0
+     - +14.5 after repair (flow's estimate)
+     - 0
+     - 13,563 after pass 0
+     - 31,792 placed cells at global route
+   * - top-route-5
+     - 2f05c3c, final stage at 79563b5 (partition of lane-route-3), 14 threads
+     - frlt_top, as top-trial-3 with global-route layer adjustments
+     - final database and GDS; ECO and views not run; sign-off run, not recorded
+     - sign-off: -666.1 setup func SS (35 endpoints)
+     - -7,151 (sign-off, func SS)
+     - sign-off: -123.9 (func and shift, SS)
+     - 0
+     - 12,337, 1,236, 603, 10, 2 after passes 0 to 4; 3 end-of-line keep-out markers at the end
+     - 33,413 placed cells at global route

@@ -10,37 +10,40 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 ![The routed top](runs/frlt_top_layout.png)
 
-*The last routed top, of the four-matcher RTL (323.1 x 107.7 um): the four partitions on the south edge, the PLL
-keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them. Power
-straps are hidden. Run top-route-3 with its ECO, commits 3b677dd and 7189333. The ten-matcher top has no routed layout
-yet.*
+*The ten-matcher top as routed (332.6 x 111.0 um, core 330.5 x 108.8 um): the four partitions on the south edge, the
+PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them,
+which fills the band only as far east as about x 210 um. Power straps are hidden. Run top-route-5, final database of
+commit 79563b5 before the ECO stage.*
 
-**The design is not signed off, and release 1.0 is not made.** The RTL now has ten matchers, the count that brings the
+**The design is not signed off, and release 1.0 is not made.** The RTL has ten matchers, the count that brings the
 block nearest its required size, and RTL freeze is declared again at commit 8ac21ba, which sets it. The partition is
 signed off at this RTL: a `make signoff` from a clean checkout built it, and `signoff run` gave SIGNOFF PASS with
-28 checks (lane-signoff-3), with every own check of the partition passing. The ten-matcher top was built through global
-routing (top-route-4, 332.6 x 111.0 um), but its detailed route had not converged when the session ended, so it has no
-routed database, no sign-off run and none of the project's own checks. The last signed-off top (top-signoff-3) is of
-the four-matcher RTL and no longer matches the design. The test clock's new tree and its shift balance, which close the
-two shift-mode misses of that top, are built into the ten-matcher top's tree stage and are measured there only at the
-placement estimate. Each open item stands in `signoff/pending` with its figure and cause.
+28 checks (lane-signoff-3), with every own check of the partition passing. The ten-matcher top is now routed
+(top-route-5): the placement density, a regional split of the register file's clock gates and global-route layer
+adjustments took the detailed route from 20,058 violations after its first pass and no convergence to 3 markers in
+1 h 49 min. Its sign-off run failed five checks: setup by 666.1 ps and hold by 123.9 ps in the register file, slew on
+86 pins, core_clk port-register skew of 62.8 ps against 44.4 ps and clock-pin slew of 389 ps on one configuration
+word, and the 3 routing markers. The cause read on the layout is that the top's own logic packs into the western two
+thirds of the north band, where the register file's nets detour. The ECO stage, the top's views and the hand-off
+were not run on it, and `make signoff` has not run end to end. Each open item stands in `signoff/pending` with its
+figure and cause; runs/top-route-5.rst has the record.
 
 ## Targets and measured results
 
 Partition figures are from lane-signoff-3 (the layout of lane-route-3, built at commit e384c9d; sign-off and own checks
-at commit 40b225a). Top figures are from top-signoff-3 (commit 7189333), the four-matcher top, except where a row names
-top-route-4.
+at commit 40b225a). Top figures are from the sign-off run of top-route-5 (final database of commit 79563b5, before the
+ECO stage), except where a row names the four-matcher top-signoff-3 (commit 7189333).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-signoff-3, 40b225a (layout of e384c9d) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, four matchers; ten-matcher top not routed | top-signoff-3, 7189333; top-route-4 | open |
+| Sign-off, top | SIGNOFF PASS | ten matchers: FAIL, 5 checks (slack, electrical, clocks, routing, drc pending) | top-route-5, 79563b5 | open |
 | Partition outline | at most 3,320 um2 | 3,302.5 um2 | lane-signoff-3 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
 | Partition pin skew in shift | stated and met | 30 ps stated; rclk pins within 13.3 ps of core_clk pins (SS, FF, placement estimate) | lane-signoff-3; top-route-4 | open on a routed top |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +70.9 ps (func, SS), +5.2 ps (FF), four matchers | top-signoff-3, 7189333 | open at ten matchers |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | -666.1 ps (func, SS), -123.9 ps (SS) | top-route-5, 79563b5 | open |
 | Flat timing, top with four partitions (own script) | no negative slack | four matchers: func met; shift hold -161.5 ps SS, -99.5 ps FF | top-signoff-3, 7189333 | open |
-| core_clk insertion and skew, top pin to every register | 595 ps, 100 ps | 387.9 ps, 79.2 ps (SS), four matchers | top-signoff-3, 7189333 | open at ten matchers |
+| core_clk insertion and skew, top pin to every register | 595 ps, 100 ps | port-register skew 62.8 ps at SS against sign-off's 44.4 ps; insertion not yet read at ten matchers | top-route-5, 79563b5 | open |
 | Clock-tree slew, top (own script, every tree pin) | 60 ps | four matchers: 96.1 ps on the test_clk wires; ten matchers: 32.3 ps test_clk tree (placement estimate) | top-signoff-3; top-route-4 | open |
 | Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | four matchers: 7 cycles + 497.8 ps = 6,720 ps (SS) | top-signoff-3, 7189333 | open at ten matchers |
 | Static IR drop, top | 2.5% | four matchers: 1.58% VDD, 1.91% VSS; ten matchers at placement (flow's estimate): 1.80% VDD, 1.13% VSS | top-signoff-3; top-trial-1 | open at ten matchers |
@@ -102,7 +105,7 @@ the partition's views and runs outside CI.
 `make abstract-lane` builds the partition to GDS and its views, and `make final-top eco-top views-top` builds the top.
 Every stage is redone when the content of its inputs changes, whatever the file dates, and every result is rebuilt from
 the committed files into `build/`. The flow runs on 6 threads (`NUM_CORES`), since results repeat exactly only at a
-fixed count. The top's clock-tree stage builds the test clock's own tree to the six clock muxes and balances it in shift
+fixed count (the top's last route, top-route-5, ran on 14, `make route-top NUM_CORES=14`). After global placement the top splits every clock gate whose registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`), and its global routing takes less of M2 to M4 than the platform's default (`flow/top/fastroute.tcl`). The top's clock-tree stage builds the test clock's own tree to the six clock muxes and balances it in shift
 (`flow/top/shift_balance.tcl`). The ECO stage on the routed top swaps the earliest core_clk leaf buffers for their RVT
 twins, to hold the port registers within 44.4 ps of the clock's mean arrival, and then mends the last setup and hold
 misses by Vt twins, which move no wire (`flow/top/eco.tcl`).

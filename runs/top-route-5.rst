@@ -103,8 +103,8 @@ Final database and sign-off
 
 The routed database went through fill and the final stage (GDS, netlist)
 from commit 79563b5. The ECO stage and the views were not run. ``signoff run
-signoff/frlt_top.toml`` on that final database (not recorded) failed five
-checks; every other check passed, equivalence, LVS, IR drop, power and the
+signoff/frlt_top.toml`` on that final database (not recorded) failed on slack,
+electrical, clocks, routing, levels and record; every other check passed, equivalence, LVS, IR drop, power and the
 constraint checks included. The excerpt is in ``runs/frlt_top_route5_signoff.txt``.
 
 * **slack**: setup -666.1 ps at SS in func (35 of 12,760 endpoints, 7.15 ns
@@ -123,7 +123,13 @@ constraint checks included. The excerpt is in ``runs/frlt_top_route5_signoff.txt
   (26 of 147 port registers over), and clock-pin slew 389.4 ps at TT on six
   pins of one configuration word, ``g_config[4]``.
 * **routing**: the three end-of-line keep-out markers above.
-* **drc**: the rule-deck run had not ended when this record was written.
+* **levels**: the partition's GDS had no sign-off run of its own in the same
+  build folder (lane-signoff-3 judged it in the clean checkout's folder), and
+  **record**: runs/signoff.csv holds the four-matcher top.
+
+The rule deck passed (on 82 of the die's 408 windows, as the command draws
+them), and so did gatesim and the mutants run, which still reports survivor 4,
+the elastic buffer's read side left out of a core reset (a listed weakness).
 
 The layout picture (``runs/frlt_top_layout.png``, drawn from this run's
 final database) shows why: the top's own cells fill the north band only

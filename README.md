@@ -21,9 +21,9 @@ signed off at this RTL: a `make signoff` from a clean checkout built it, and `si
 28 checks (lane-signoff-3), with every own check of the partition passing. The ten-matcher top is now routed
 (top-route-5): the placement density, a regional split of the register file's clock gates and global-route layer
 adjustments took the detailed route from 20,058 violations after its first pass and no convergence to 3 markers in
-1 h 49 min. Its sign-off run failed five checks: setup by 666.1 ps and hold by 123.9 ps in the register file, slew on
+1 h 49 min. Its sign-off run gave SIGNOFF FAIL: setup by 666.1 ps and hold by 123.9 ps in the register file, slew on
 86 pins, core_clk port-register skew of 62.8 ps against 44.4 ps and clock-pin slew of 389 ps on one configuration
-word, and the 3 routing markers. The cause read on the layout is that the top's own logic packs into the western two
+word, the 3 routing markers, and the two bookkeeping checks (levels, record) of a run outside the clean build. The cause read on the layout is that the top's own logic packs into the western two
 thirds of the north band, where the register file's nets detour. The ECO stage, the top's views and the hand-off
 were not run on it, and `make signoff` has not run end to end. Each open item stands in `signoff/pending` with its
 figure and cause; runs/top-route-5.rst has the record.
@@ -37,7 +37,7 @@ ECO stage), except where a row names the four-matcher top-signoff-3 (commit 7189
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-signoff-3, 40b225a (layout of e384c9d) | met |
-| Sign-off, top | SIGNOFF PASS | ten matchers: FAIL, 5 checks (slack, electrical, clocks, routing, drc pending) | top-route-5, 79563b5 | open |
+| Sign-off, top | SIGNOFF PASS | ten matchers: SIGNOFF FAIL, 24 checks passed; slack, electrical, clocks, routing, levels, record failed | top-route-5, 79563b5 | open |
 | Partition outline | at most 3,320 um2 | 3,302.5 um2 | lane-signoff-3 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
 | Partition pin skew in shift | stated and met | 30 ps stated; rclk pins within 13.3 ps of core_clk pins (SS, FF, placement estimate) | lane-signoff-3; top-route-4 | open on a routed top |

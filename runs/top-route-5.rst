@@ -131,6 +131,38 @@ The rule deck passed (on 82 of the die's 408 windows, as the command draws
 them), and so did gatesim and the mutants run, which still reports survivor 4,
 the elastic buffer's read side left out of a core reset (a listed weakness).
 
+The project's own checks ran on the same database with the sign-off run's
+parasitics (``make -k checks-top``):
+
+=====================  =======  =====================================================
+Check                  Verdict  Figure
+=====================  =======  =====================================================
+Trigger latency        PASS     6,824.1 ps at SS (7 x 888.9 + 601.8), 6,576.7 ps at FF
+                                (7 x 888.9 + 354.4), against 7,111.2 ps
+Scan shift             PASS     20 chains, 2,202 cycles
+SLVT share             PASS     14.8% of 33,413 cells
+Channels, floorplan    PASS
+Clock trees            FAIL     core_clk at SS: insertion 611.3 ps against 595, skew
+                                239.8 ps against 100, slew 400.7 ps; all at the
+                                registers of one leaf net of ``g_config[4]`` (three
+                                registers over about 30 um behind a BUFx12). Every
+                                rclk, hclk and the test clock's own tree passed.
+Flat timing            FAIL     func setup -666.1 ps (SS), -124.6 ps (FF); hold
+                                -123.9 ps (SS), -121.9 ps (FF); shift hold -123.9 ps
+                                (SS, 93 endpoints), -121.9 ps (FF, 162 endpoints),
+                                worst at the same ``g_config[4]`` registers
+=====================  =======  =====================================================
+
+The flat-timing report names only the worst endpoint of each group, so
+whether any shift-mode hold miss inside the partitions is left was not read.
+
+The ECO stage then ran on this database: it made 11 early core_clk leaf
+drivers RVT, which left the earliest port register 49.1 ps ahead of the
+mean (limit 44.4 ps), and its Vt repair took the worst setup slack from
+-666.1 to -359.1 ps at SS in its own timing, with hold unchanged at
+-121.6 ps at FF. No wire moved, so neither the detours nor the slow leaf net
+changed.
+
 The layout picture (``runs/frlt_top_layout.png``, drawn from this run's
 final database) shows why: the top's own cells fill the north band only
 from the west edge to about x 210 um, north of lanes 0 and 1 and the SRAMs,

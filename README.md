@@ -42,17 +42,17 @@ ECO stage), except where a row names the four-matcher top-signoff-3 (commit 7189
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
 | Partition pin skew in shift | stated and met | 30 ps stated; rclk pins within 13.3 ps of core_clk pins (SS, FF, placement estimate) | lane-signoff-3; top-route-4 | open on a routed top |
 | Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | -666.1 ps (func, SS), -123.9 ps (SS) | top-route-5, 79563b5 | open |
-| Flat timing, top with four partitions (own script) | no negative slack | four matchers: func met; shift hold -161.5 ps SS, -99.5 ps FF | top-signoff-3, 7189333 | open |
+| Flat timing, top with four partitions (own script) | no negative slack | func setup -666.1 ps (SS), hold -123.9 ps (SS); shift hold -123.9 ps (SS), -121.9 ps (FF), worst at one g_config[4] leaf net | top-route-5, 79563b5 | open |
 | core_clk insertion and skew, top pin to every register | 595 ps, 100 ps | port-register skew 62.8 ps at SS against sign-off's 44.4 ps; insertion not yet read at ten matchers | top-route-5, 79563b5 | open |
-| Clock-tree slew, top (own script, every tree pin) | 60 ps | four matchers: 96.1 ps on the test_clk wires; ten matchers: 32.3 ps test_clk tree (placement estimate) | top-signoff-3; top-route-4 | open |
-| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | four matchers: 7 cycles + 497.8 ps = 6,720 ps (SS) | top-signoff-3, 7189333 | open at ten matchers |
+| Clock-tree slew, top (own script, every tree pin) | 60 ps | 400.7 ps (SS) on one g_config[4] leaf net of core_clk; test_clk tree, rclk and hclk within limits | top-route-5, 79563b5 | open |
+| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 601.8 ps = 6,824.1 ps (SS); 6,576.7 ps (FF) | top-route-5, 79563b5 | met on the routed top, not signed off |
 | Static IR drop, top | 2.5% | four matchers: 1.58% VDD, 1.91% VSS; ten matchers at placement (flow's estimate): 1.80% VDD, 1.13% VSS | top-signoff-3; top-trial-1 | open at ten matchers |
 | Static IR drop, partition | 0.5% | 0.38% VDD, 0.39% VSS | lane-signoff-3 | met |
 | rclk insertion, skew in the partition | 350 ps, 80 ps | 179.4 ps, 18.7 ps (SS) | lane-signoff-3 | met |
 | Clock-tree slew, partition (every corner and mode) | 60 ps | 41.8 ps (SS) | lane-signoff-3 | met |
 | Gray pointer bits | 500 ps, 100 ps spread | 206.5 ps, 23.7 ps (SS); 104.2 ps, 12.1 ps (FF) | lane-signoff-3 | met |
-| SLVT share | at most 25% a level | 18.8% partition; top 14.9% at four matchers | lane-signoff-3, top-signoff-3 | met for the partition |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the final partition | lane-signoff-3 | met for the partition |
+| SLVT share | at most 25% a level | 18.8% partition; 14.8% top | lane-signoff-3, top-route-5 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the final partition; 20 of 20 on the routed top | lane-signoff-3, top-route-5 | met |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | lane-signoff-3 bench | met |
 | Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | lane-route-3, top-route-4 | met |
 

@@ -1090,11 +1090,16 @@ the requirements' size. The matcher count moves only the top.
 Matchers         10          8           4           Source
 ===============  ==========  ==========  ==========  =================================
 Top own cells    21,241      19,082      15,114      synthesis with the flow's settings
-Top own cells    32,514      not built   21,421      placed (10: global route)
+Top own cells    33,413      not built   21,421      placed (10: routed, top-route-5)
 ===============  ==========  ==========  ==========  =================================
 
 Throughput does not depend on the count, only the number of trigger
 conditions does.
+
+The routed top's 33,413 cells (top-route-5, by the SLVT-share script's
+count) are 899 more than top-route-4's 32,514 at global routing, mostly the
+282 regional copies of clock gates and their leaf buffers, so the placed
+total at ten matchers is about 88,700.
 
 
 Verification

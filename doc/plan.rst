@@ -1097,9 +1097,11 @@ Throughput does not depend on the count, only the number of trigger
 conditions does.
 
 The routed top's 33,413 cells (top-route-5, by the SLVT-share script's
-count) are 899 more than top-route-4's 32,514 at global routing, mostly the
-282 regional copies of clock gates and their leaf buffers, so the placed
-total at ten matchers is about 88,700.
+count, which equals detailed placement's count of movable cells at global
+routing) are 899 more than top-route-4's 32,514 at global routing. The
+282 regional copies of clock gates and the trees behind them are part of
+the difference; it was not broken down further. The placed total at ten
+matchers is thus about 88,700.
 
 
 Verification

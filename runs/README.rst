@@ -193,7 +193,7 @@ the cause and the fix of each.
    * - top-route-5
      - 2f05c3c, final stage at 79563b5 (partition of lane-route-3), 14 threads
      - frlt_top, as top-trial-3 with global-route layer adjustments
-     - final database and GDS; ECO and views not run; sign-off run, not recorded
+     - final database, GDS and ECO stage; views not made; sign-off runs before and after the ECO, not recorded
      - sign-off: -666.1 setup func SS (35 endpoints)
      - -7,151 (sign-off, func SS)
      - sign-off: -123.9 (func and shift, SS)

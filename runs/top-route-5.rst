@@ -102,7 +102,7 @@ Final database and sign-off
 ===========================
 
 The routed database went through fill and the final stage (GDS, netlist)
-from commit 79563b5. The ECO stage and the views were not run. ``signoff run
+from commit 79563b5. The views were not made. ``signoff run
 signoff/frlt_top.toml`` on that final database (not recorded) failed on slack,
 electrical, clocks, routing, levels and record; every other check passed, equivalence, LVS, IR drop, power and the
 constraint checks included. The excerpt is in ``runs/frlt_top_route5_signoff.txt``.
@@ -162,6 +162,15 @@ mean (limit 44.4 ps), and its Vt repair took the worst setup slack from
 -666.1 to -359.1 ps at SS in its own timing, with hold unchanged at
 -121.6 ps at FF. No wire moved, so neither the detours nor the slow leaf net
 changed.
+
+A second ``signoff run`` on the database after the ECO stage (flow files
+of commit 79563b5; not recorded) read: setup -359.1 ps at SS
+(26 endpoints), -130.7 ps at TT and -12.0 ps at FF, all from
+``u_regs/select[45]``; hold -106.0 ps at SS and -121.5 ps at FF, into the SI
+pin of ``g_config[4].stored[28]``, whose clock arrives late through the slow
+leaf net; core_clk port-register skew 62.7 ps at SS (``u_parse/cap_data[31]``
+is the late one, which the ECO's swap of early leaves does not move); clock
+slew and electrical as before.
 
 The layout picture (``runs/frlt_top_layout.png``, drawn from this run's
 final database) shows why: the top's own cells fill the north band only

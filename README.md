@@ -21,11 +21,11 @@ signed off at this RTL: a `make signoff` from a clean checkout built it, and `si
 28 checks (lane-signoff-3), with every own check of the partition passing. The ten-matcher top is now routed
 (top-route-5): the placement density, a regional split of the register file's clock gates and global-route layer
 adjustments took the detailed route from 20,058 violations after its first pass and no convergence to 3 markers in
-1 h 49 min. Its sign-off run gave SIGNOFF FAIL: setup by 666.1 ps and hold by 123.9 ps in the register file, slew on
+1 h 49 min. Its sign-off run gave SIGNOFF FAIL: setup by 666.1 ps (359.1 ps after the ECO stage) and hold by 123.9 ps in the register file, slew on
 86 pins, core_clk port-register skew of 62.8 ps against 44.4 ps and clock-pin slew of 389 ps on one configuration
 word, the 3 routing markers, and the two bookkeeping checks (levels, record) of a run outside the clean build. The cause read on the layout is that the top's own logic packs into the western two
-thirds of the north band, where the register file's nets detour. The ECO stage, the top's views and the hand-off
-were not run on it, and `make signoff` has not run end to end. Each open item stands in `signoff/pending` with its
+thirds of the north band, where the register file's nets detour. The top's views and the hand-off
+were not made from it, and `make signoff` has not run end to end. Each open item stands in `signoff/pending` with its
 figure and cause; runs/top-route-5.rst has the record.
 
 ## Targets and measured results
@@ -41,7 +41,7 @@ ECO stage), except where a row names the four-matcher top-signoff-3 (commit 7189
 | Partition outline | at most 3,320 um2 | 3,302.5 um2 | lane-signoff-3 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
 | Partition pin skew in shift | stated and met | 30 ps stated; rclk pins within 13.3 ps of core_clk pins (SS, FF, placement estimate) | lane-signoff-3; top-route-4 | open on a routed top |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | -666.1 ps (func, SS), -123.9 ps (SS) | top-route-5, 79563b5 | open |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | after the ECO stage: -359.1 ps (func, SS), -121.5 ps (FF); before it -666.1 ps, -123.9 ps | top-route-5, 79563b5 | open |
 | Flat timing, top with four partitions (own script) | no negative slack | func setup -666.1 ps (SS), hold -123.9 ps (SS); shift hold -123.9 ps (SS), -121.9 ps (FF), worst at one g_config[4] leaf net | top-route-5, 79563b5 | open |
 | core_clk insertion and skew, top pin to every register | 595 ps, 100 ps | port-register skew 62.8 ps at SS against sign-off's 44.4 ps; insertion not yet read at ten matchers | top-route-5, 79563b5 | open |
 | Clock-tree slew, top (own script, every tree pin) | 60 ps | 400.7 ps (SS) on one g_config[4] leaf net of core_clk; test_clk tree, rclk and hclk within limits | top-route-5, 79563b5 | open |

@@ -74,9 +74,12 @@ export MAX_ROUTING_LAYER     = M7
 # leave, but at a target density of 0.62 the register file and the matchers
 # packed into a few bins, which the tree, hold and repair buffers then filled
 # to 90 to 100%, and detailed routing started from 20,058 violations there.
-# A target of 0.40 spreads them, and a site of padding on each side in
-# detailed placement keeps pin access free for the buffers added later.
-export PLACE_DENSITY         = 0.40
+# A target of 0.40 spread them, but only over the western two thirds of the
+# north band, and detailed routing then detoured the register file's nets by
+# up to seven times their length. At 0.28 they reach over lanes 2 and 3. A
+# site of padding on each side in detailed placement keeps pin access free
+# for the buffers added later.
+export PLACE_DENSITY         = 0.28
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # Clock gates whose registers spread wider than this are split by region
 # after global placement (icg_clone.tcl), so that no gated tree spans more.

@@ -1,12 +1,8 @@
-# ECO on the routed top: slow down the earliest core_clk leaves, then mend the
-# last setup and hold misses by Vt
+# ECO on the routed top: port-register clock arrivals, then the last setup
+# and hold misses, by Vt alone
 #
-# Sign-off holds every port register to 5% of the period (44.4 ps) from the
-# clock's mean arrival at SS. The first routed top had five cap_data
-# registers 44.7 ps ahead of the mean, all on the earliest leaves of the tree.
-# Every leaf buffer that clocks a register more than 40 ps ahead of the mean
-# becomes its RVT twin, about 5 ps slower at SS. The twin has the same
-# footprint and pins, so no wire moves. The final report and the GDS are then
+# Every ASAP7 cell has RVT, LVT and SLVT twins with one footprint and the
+# same pins, so no wire moves here. The final report and the GDS are then
 # made again from this database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,59 +21,11 @@ foreach corner {slow fast} {
 }
 
 set db [ord::get_db]
-set mean [mean_clock_arrival core_clk slow]
-lassign [::clock_arrival::measure core_clk] - arrivals -
+set block [ord::get_db_block]
 
-set leaves {}
-dict for {pin corners} $arrivals {
-  if { [dict get $corners slow] * 1e12 > $mean - 40.0 } {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set inst [$iterm getInst]
-      if { [lsearch -exact $leaves $inst] < 0 } {
-        lappend leaves $inst
-      }
-    }
-  }
-}
-
-set swapped 0
-foreach inst $leaves {
-  set name [[$inst getMaster] getName]
-  if { ![regexp {^((?:BUF|INV)\w*_ASAP7_75t_)L$} $name -> stem] } {
-    continue
-  }
-  set twin [$db findMaster ${stem}R]
-  if { $twin eq "NULL" } {
-    utl::error FLW 987 "no RVT twin of $name"
-  }
-  $inst swapMaster $twin
-  incr swapped
-}
-utl::info FLW 988 [format "early leaves: mean core_clk arrival %.1f ps at SS, %d leaf drivers, %d made RVT" \
-  $mean [llength $leaves] $swapped]
-
-set earliest 1.0
-lassign [::clock_arrival::measure core_clk] - arrivals -
-dict for {pin corners} $arrivals {
-  set earliest [expr { min($earliest, [dict get $corners slow]) }]
-}
-utl::info FLW 989 [format "earliest core_clk register now %.1f ps ahead of the mean %.1f ps" \
-  [expr { [mean_clock_arrival core_clk slow] - $earliest * 1e12 }] [mean_clock_arrival core_clk slow]]
-
-# Last violations by Vt
-# Each ASAP7 cell has RVT, LVT and SLVT twins with one footprint, so a swap
-# moves no wire. A setup path gets faster twins, largest stage delay first,
-# and a hold path slower ones, until each path has its margin. A swap is kept only while the other
-# check keeps 5 ps at the cell's output and its worst slack stays above its
-# margin or where it was. Registers keep their Vt, since their clock pins load
-# the tree.
-# Twins from slowest to fastest
+# Vt twins, from slowest to fastest; each has the footprint and pins of the
+# others, so a swap moves no wire
 set ::vt_order {R L SL}
-set ::vt_swaps {setup 0 hold 0}
 
 proc vt_twin { inst step } {
   set name [[$inst getMaster] getName]
@@ -90,6 +38,150 @@ proc vt_twin { inst step } {
   }
   return [[ord::get_db] findMaster $stem[lindex $::vt_order $index]]
 }
+
+# Port registers
+# Sign-off holds every core_clk register on a port path to 5% of the period
+# (44.4 ps) from the clock's mean arrival at each corner. The clock cells
+# that drive only port registers outside 38 ps of the mean at SS get a
+# faster or slower twin, from the leaf up to the nearest cell that also
+# clocks other registers, one step a round.
+set port_registers {}
+foreach port [get_ports {cap_valid cap_sop cap_eop cap_err cap_data* trig_pulse trig_code* scan_out[16] scan_out[17] scan_out[18]}] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if { ![catch { set inst [sta::sta_to_db_inst [$pin instance]] }] && $inst ne "NULL" } {
+      dict set port_registers [$inst getName] 1
+    }
+  }
+}
+
+proc clock_driver { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_clock_cell { inst } {
+  return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+# Registers below a clock cell, through buffers and gates
+proc subtree_registers { inst } {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { ![$other isInputSignal] } {
+        continue
+      }
+      set sink [$other getInst]
+      if { [is_clock_cell $sink] } {
+        lappend found {*}[subtree_registers $sink]
+      } else {
+        lappend found [$sink getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc port_arrivals { } {
+  set mean [mean_clock_arrival core_clk slow]
+  lassign [::clock_arrival::measure core_clk] - arrivals -
+  set offsets {}
+  dict for {pin corners} $arrivals {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if { [dict exists $::port_registers $name] } {
+      dict set offsets $name [expr { [dict get $corners slow] * 1e12 - $mean }]
+    }
+  }
+  return $offsets
+}
+
+proc register_clock_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getName] eq "CLK" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A clock cell may change when every register below it is a port register
+# off the mean in the same direction
+proc exclusive { inst offsets sign } {
+  foreach name [subtree_registers $inst] {
+    if { ![dict exists $offsets $name] || [dict get $offsets $name] * $sign <= 30.0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set clock_swaps 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set offsets [port_arrivals]
+  set changed {}
+  dict for {name offset} $offsets {
+    if { abs($offset) <= 38.0 } {
+      continue
+    }
+    set sign [expr { $offset > 0 ? 1 : -1 }]
+    set driver [clock_driver [register_clock_pin [$block findInst $name]]]
+    while { $driver ne "NULL" && [is_clock_cell $driver] && [exclusive $driver $offsets $sign] } {
+      if { [lsearch -exact $changed $driver] >= 0 } {
+        break
+      }
+      set twin [vt_twin $driver $sign]
+      if { $twin ne "NULL" } {
+        $driver swapMaster $twin
+        lappend changed $driver
+        incr clock_swaps
+        break
+      }
+      set input [clock_input $driver]
+      if { $input eq "NULL" } {
+        break
+      }
+      set driver [clock_driver $input]
+    }
+  }
+  if { ![llength $changed] } {
+    break
+  }
+}
+set worst 0.0
+dict for {name offset} [port_arrivals] {
+  set worst [expr { max($worst, abs($offset)) }]
+}
+utl::info FLW 988 [format "port registers: %d clock cells swapped, worst offset from the mean %.1f ps at SS" \
+  $clock_swaps $worst]
+
+# Last violations by Vt
+# Each ASAP7 cell has RVT, LVT and SLVT twins with one footprint, so a swap
+# moves no wire. A setup path gets faster twins, largest stage delay first,
+# and a hold path slower ones, until each path has its margin. A swap is kept only while the other
+# check keeps 5 ps at the cell's output and its worst slack stays above its
+# margin or where it was. Registers keep their Vt, since their clock pins load
+# the tree.
+set ::vt_swaps {setup 0 hold 0}
 
 # OpenSTA's properties are in the Liberty unit, ps
 proc output_slack { inst side } {

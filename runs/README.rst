@@ -200,3 +200,13 @@ the cause and the fix of each.
      - 0
      - 12,337, 1,236, 603, 10, 2 after passes 0 to 4; 3 end-of-line keep-out markers at the end
      - 33,413 placed cells at global route
+   * - top-route-6
+     - b9ed7b4, ECO and sign-off at e3d52ac (partition of lane-route-3), 8 threads to global route, 14 after
+     - frlt_top, as top-route-5 with placement density 0.28
+     - final database, GDS, ECO stage, views, sign-off (top-signoff-4, SIGNOFF PASS) and hand-off
+     - sign-off: +6.4 setup func SS
+     - 0
+     - sign-off: +6.3 (FF)
+     - 0
+     - 9,497, 967, 424, 15, 3, 3, 0 after passes 0 to 6
+     - 34,272 cells at the final stage

@@ -847,12 +847,17 @@ latency target, while the latency-bound read path stays in the centre.
 
 The top's own cells fill only about a fifth of the area that the partitions
 and SRAMs leave (3,649 um² of 18,782 um² at global placement), so the
-placement density target is set low, at 0.40, with one site of padding on
+placement density target is set low, at 0.28, with one site of padding on
 each side of every cell in detailed placement. At 0.62 the register file and
 the matchers packed 5 um bins to 0.71 after placement, and the tree, hold and
 repair buffers then filled them to 0.9 to 1.0, where detailed routing
-started from about 20,000 violations. At 0.40 the densest such bin is 0.50
-after placement and 0.85 at global routing.
+started from about 20,000 violations. At 0.40 the logic still filled the
+north band only as far east as about x 210 um, and the detailed router
+detoured the register file's nets through it, one read-select net to seven
+times its bounding box, which cost 666 ps of setup at SS. At 0.28 the band is
+used from the west edge to about x 310 um, the densest 10 um bin is 0.58
+instead of 0.70 at global routing, and the routed top met setup with the
+detours gone (top-route-6).
 
 Pins
 ----

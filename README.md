@@ -12,54 +12,54 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 *The ten-matcher top as routed (332.6 x 111.0 um, core 330.5 x 108.8 um): the four partitions on the south edge, the
 PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them,
-which fills the band only as far east as about x 210 um. Power straps are hidden. Run top-route-5, final database of
-commit 79563b5 before the ECO stage.*
+spread over the band at a placement density of 0.28. Power straps are hidden. Run top-route-6, final database after
+the ECO stage, flow files of commit e3d52ac.*
 
-**The design is not signed off, and release 1.0 is not made.** The RTL has ten matchers, the count that brings the
-block nearest its required size, and RTL freeze is declared again at commit 8ac21ba, which sets it. The partition is
-signed off at this RTL: a `make signoff` from a clean checkout built it, and `signoff run` gave SIGNOFF PASS with
-28 checks (lane-signoff-3), with every own check of the partition passing. The ten-matcher top is now routed
-(top-route-5): the placement density, a regional split of the register file's clock gates and global-route layer
-adjustments took the detailed route from 20,058 violations after its first pass and no convergence to 3 markers in
-1 h 49 min. Its sign-off run gave SIGNOFF FAIL: setup by 666.1 ps (359.1 ps after the ECO stage) and hold by 123.9 ps in the register file, slew on
-86 pins, core_clk port-register skew of 62.8 ps against 44.4 ps and clock-pin slew of 389 ps on one configuration
-word, the 3 routing markers, and the two bookkeeping checks (levels, record) of a run outside the clean build. The cause read on the layout is that the top's own logic packs into the western two
-thirds of the north band, where the register file's nets detour. The top's views and the hand-off
-were not made from it, and `make signoff` has not run end to end. Each open item stands in `signoff/pending` with its
-figure and cause; runs/top-route-5.rst has the record.
+**Both levels give SIGNOFF PASS, but the design is not signed off, and release 1.0 is not made.** Two of the project's
+own checks still fail on the routed top, and `make signoff` has not run from an empty build folder in one go. The RTL
+has ten matchers, the count that brings the block nearest its required size, and RTL freeze is declared again at
+commit 8ac21ba, which sets it. The partition is signed off at this RTL (lane-signoff-3, 28 checks). The ten-matcher top
+was routed again as top-route-6 with the shared logic spread over the whole north band: its detailed route ended clean
+and, after the ECO stage, `signoff run signoff/frlt_top.toml` gave SIGNOFF PASS with 30 checks (top-signoff-4; setup +6.42 ps at SS,
+hold +6.30 ps at FF). The open items, each in `signoff/pending` with its figure and cause, are the own clock-tree check
+(core_clk skew 101.5 ps at SS against 100, and 69.2 ps of slew at TT on one leaf buffer's input against 60), flat
+timing in shift (hold -14.6 ps at FF on 54 endpoints inside the partitions) and the clean `make signoff`. The run
+record is runs/top-route-6.rst.
 
 ## Targets and measured results
 
 Partition figures are from lane-signoff-3 (the layout of lane-route-3, built at commit e384c9d; sign-off and own checks
-at commit 40b225a). Top figures are from the sign-off run of top-route-5 (final database of commit 79563b5, before the
-ECO stage), except where a row names the four-matcher top-signoff-3 (commit 7189333).
+at commit 40b225a). Top figures are from top-route-6: its final database after the ECO stage, the top's sign-off run on
+it and `make -k signoff` with the flow files of commit e3d52ac, except where a row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-signoff-3, 40b225a (layout of e384c9d) | met |
-| Sign-off, top | SIGNOFF PASS | ten matchers: SIGNOFF FAIL, 24 checks passed; slack, electrical, clocks, routing, levels, record failed | top-route-5, 79563b5 | open |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-4 on top-route-6, e3d52ac | met |
 | Partition outline | at most 3,320 um2 | 3,302.5 um2 | lane-signoff-3 | met |
+| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | top-route-6 | stated |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
-| Partition pin skew in shift | stated and met | 30 ps stated; rclk pins within 13.3 ps of core_clk pins (SS, FF, placement estimate) | lane-signoff-3; top-route-4 | open on a routed top |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | after the ECO stage: -359.1 ps (func, SS), -121.5 ps (FF); before it -666.1 ps, -123.9 ps | top-route-5, 79563b5 | open |
-| Flat timing, top with four partitions (own script) | no negative slack | func setup -666.1 ps (SS), hold -123.9 ps (SS); shift hold -123.9 ps (SS), -121.9 ps (FF), worst at one g_config[4] leaf net | top-route-5, 79563b5 | open |
-| core_clk insertion and skew, top pin to every register | 595 ps, 100 ps | port-register skew 62.8 ps at SS against sign-off's 44.4 ps; insertion not yet read at ten matchers | top-route-5, 79563b5 | open |
-| Clock-tree slew, top (own script, every tree pin) | 60 ps | 400.7 ps (SS) on one g_config[4] leaf net of core_clk; test_clk tree, rclk and hclk within limits | top-route-5, 79563b5 | open |
-| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 601.8 ps = 6,824.1 ps (SS); 6,576.7 ps (FF) | top-route-5, 79563b5 | met on the routed top, not signed off |
-| Static IR drop, top | 2.5% | four matchers: 1.58% VDD, 1.91% VSS; ten matchers at placement (flow's estimate): 1.80% VDD, 1.13% VSS | top-signoff-3; top-trial-1 | open at ten matchers |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +6.42 ps (func, SS), +6.30 ps (FF; its worst path ends at an SRAM, an estimate) | top-route-6, e3d52ac | met |
+| Flat timing, top with four partitions (own script) | no negative slack | every group passes except shift hold at FF, -14.6 ps on 54 endpoints inside the partitions | top-route-6, e3d52ac | open |
+| Partition pin skew in shift | stated and met | 30 ps stated; not met on the routed top, where test_clk reaches the rclk pins first (the flat shift hold miss above) | lane-signoff-3; top-route-6 | open |
+| core_clk port-register skew (sign-off) | 44.4 ps | 25.0 ps at SS | top-route-6 | met |
+| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 476.1 ps, 101.5 ps at SS | top-route-6 | open (skew) |
+| Clock-tree slew, top (own script, every tree pin) | 60 ps | 69.2 ps at TT at one leaf buffer's input; register clock pins 27.0 ps at TT (sign-off) | top-route-6 | open |
+| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 566.5 ps = 6,788.8 ps (SS); 6,551.7 ps (FF) | top-route-6 | met |
+| Static IR drop, top | 2.5% | 1.49% VDD, 1.63% VSS (estimate, SRAMs at 5 mW each) | top-route-6 | met |
 | Static IR drop, partition | 0.5% | 0.38% VDD, 0.39% VSS | lane-signoff-3 | met |
 | rclk insertion, skew in the partition | 350 ps, 80 ps | 179.4 ps, 18.7 ps (SS) | lane-signoff-3 | met |
 | Clock-tree slew, partition (every corner and mode) | 60 ps | 41.8 ps (SS) | lane-signoff-3 | met |
 | Gray pointer bits | 500 ps, 100 ps spread | 206.5 ps, 23.7 ps (SS); 104.2 ps, 12.1 ps (FF) | lane-signoff-3 | met |
-| SLVT share | at most 25% a level | 18.8% partition; 14.8% top | lane-signoff-3, top-route-5 | met |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the final partition; 20 of 20 on the routed top | lane-signoff-3, top-route-5 | met |
+| SLVT share | at most 25% a level | 18.8% partition; 14.4% top | lane-signoff-3, top-route-6 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the final partition; 20 of 20 on the routed top | lane-signoff-3, top-route-6 | met |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | lane-signoff-3 bench | met |
-| Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | lane-route-3, top-route-4 | met |
+| Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | lane-route-3, top-route-6 | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
-the SRAMs' 5 mW each in the drop. At ten matchers the partition holds 13,828 placed cells and the top 32,514 of its own
-at global routing, so the placed total is about 87,800 against the 111,000 that the requirements estimate (see the
-specification, section Size and matcher count). No logic was added to reach a size.
+the SRAMs' 5 mW each in the power (73.7 mW) and the drop. At ten matchers the partition holds 13,828 placed cells and
+the top 34,272 of its own at the final stage, so the placed total is about 89,600 against the 111,000 that the
+requirements estimate (see the specification, section Size and matcher count). No logic was added to reach a size.
 
 ## Weaknesses
 
@@ -86,8 +86,8 @@ mutant results):
 * The stock ASAP7 ICG Liberty disables the clock gate's rising arc when `scan_en` holds SE high, so an STA that reads the
   kit's file leaves every register behind a gate untimed in shift. The project's own scripts read a run-time copy
   without that condition, and the hand-off says which line to drop.
-* The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF was thin (+5.2 ps at four
-  matchers).
+* The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF is thin (+6.3 ps on
+  top-route-6, on a path into an SRAM, so an estimate).
 
 ## Building and testing
 
@@ -105,10 +105,11 @@ the partition's views and runs outside CI.
 `make abstract-lane` builds the partition to GDS and its views, and `make final-top eco-top views-top` builds the top.
 Every stage is redone when the content of its inputs changes, whatever the file dates, and every result is rebuilt from
 the committed files into `build/`. The flow runs on 6 threads (`NUM_CORES`), since results repeat exactly only at a
-fixed count (the top's last route, top-route-5, ran on 14, `make route-top NUM_CORES=14`). After global placement the top splits every clock gate whose registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`), and its global routing takes less of M2 to M4 than the platform's default (`flow/top/fastroute.tcl`). The top's clock-tree stage builds the test clock's own tree to the six clock muxes and balances it in shift
-(`flow/top/shift_balance.tcl`). The ECO stage on the routed top swaps the earliest core_clk leaf buffers for their RVT
-twins, to hold the port registers within 44.4 ps of the clock's mean arrival, and then mends the last setup and hold
-misses by Vt twins, which move no wire (`flow/top/eco.tcl`).
+fixed count (the top's last route, top-route-6, ran on 14, `make route-top NUM_CORES=14`, after placement and global
+routing on 8). After global placement the top splits every clock gate whose registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`), and its global routing takes less of M2 to M4 than the platform's default (`flow/top/fastroute.tcl`). The top's clock-tree stage builds the test clock's own tree to the six clock muxes and balances it in shift
+(`flow/top/shift_balance.tcl`). The ECO stage on the routed top gives the clock cells of any core_clk port registers that stand more than
+38 ps from the clock's mean arrival a faster or slower Vt twin, to hold them within 44.4 ps, and then mends the last
+setup and hold misses by Vt twins, which move no wire (`flow/top/eco.tcl`).
 
 `make signoff` rebuilds both levels from a clean checkout, runs `signoff run` on each level into `build/signoff/`, runs
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into

@@ -617,7 +617,7 @@ a ``frlt_clock_mux`` placed beside its pin (``u_rclk_mux0`` to ``u_rclk_mux3``,
 ``u_core_mux``, ``u_hclk_mux``). The partition then sees ``test_clk`` on both
 its clock ports. Its shift constraints give each port a clock of its own with
 the same waveform (``test_clk`` on ``core_clk``, ``test_rclk`` on ``rclk``), so
-that the skew that the top guarantees between the two pins, 30 ps, can be
+that the skew that the top guarantees between the two pins, 85 ps, can be
 stated as inter-clock uncertainty (see `Clock trees`_). Lower
 line rates only slow ``rclk``, so the functional mode is constrained at the
 full rate.
@@ -996,17 +996,41 @@ so the functional legs and trees carry none of it.
 In shift ``test_clk`` reaches a partition's ``core_clk`` pin after the core
 trunk (about 450 ps at SS) but its ``rclk`` pin after the short south leg.
 The paths between the partition's two trees (the pointer and lock
-synchronizers, the reset synchronizer and the scan chains that cross) would
-see the difference as skew, which missed hold by 161.5 ps at SS in flat timing
-before the legs were balanced. Delay on each ``rclk`` mux's test leg now
+synchronizers, the reset synchronizer and the elastic buffer's read side)
+would see the difference as skew, which missed hold by 161.5 ps at SS in flat
+timing before the legs were balanced. Delay on each ``rclk`` mux's test leg now
 brings the ``rclk`` pin to the ``core_clk`` pin's arrival at SS. The steps are
-BUFx4 and then BUFx2, so the balance ends within about 10 ps. The core trunk
-and the leg are both buffer chains and speed up alike at FF, and the residual
-at FF was within 10 ps in the placement estimate. Routing adds up to about
-10 ps more, since the two paths route differently. The partition's shift
-constraints therefore state 30 ps between its pins, as inter-clock
-uncertainty on top of the 8 ps hold uncertainty, and the partition's own hold
-repair covers it.
+BUFx4 and then BUFx2, so the balance ends within about 10 ps in the placement
+estimate.
+
+The skew that the partition's shift constraints state is not that nominal
+residue. Flat timing takes the launching pin's early arrival and the capturing
+pin's late one, and the two paths part at the ``test_clk`` root, so each
+carries its 5% derate over its whole length. The pin-to-pin figure that the
+partition must absorb is therefore the late arrival at one pin less the early
+arrival at the other:
+
+* the derates alone give 5% of the sum of the two paths, about
+  0.05 x (540 + 550) = 55 ps at SS and 0.05 x (315 + 340) = 33 ps at FF;
+* the nominal residue adds what the balance and routing leave: on top-route-6
+  the ``rclk`` pin came -14.0 to +1.0 ps from the ``core_clk`` pin at SS and
+  -23.1 to +5.2 ps at FF after routing, against -5.5 to +1.2 and -14.0 to +2.1
+  in the placement estimate, since the leg's buffer chain speeds up more at FF
+  than the wire-heavy core trunk;
+* measured together on top-route-6 (its sign-off extraction, one corner a
+  session), late less early came to 75.2 ps at SS and 59.0 ps at FF, in the
+  worse direction of the worst partition.
+
+The partition's shift constraints state 85 ps, the measured 75.2 ps with
+10 ps for a different route, as inter-clock uncertainty on top of the 8 ps
+hold uncertainty, and the partition's own shift hold repair and sign-off
+cover it. An earlier figure of 30 ps counted the nominal residue only, and
+flat timing then missed shift hold by 14.6 ps at FF inside the partitions on
+top-route-6. The tree stage reports the same late-less-early figure at SS and
+FF for each partition, and flat timing of the routed top checks it on the real
+paths. A tap from the core trunk near each partition's ``core_clk`` pin would
+shorten the parted paths and the derate with them, but it would load the
+functional tree, which the shift balance leaves alone.
 
 The ``hclk`` leg gets the same treatment. The core tree reaches its registers
 about 575 ps after ``test_clk`` at SS, so without delay the AHB-to-core paths

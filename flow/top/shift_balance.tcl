@@ -6,8 +6,9 @@
 # own, and each mux's test leg gets the delay that lines its registers up with
 # the core tree. The functional legs of the muxes are left alone.
 #
-# Two balances hold in shift. Each partition's rclk pin must be within 30 ps of
-# its core_clk pin (the partition's shift constraints state that skew), and
+# Two balances hold in shift. Each partition's rclk pin must be within 85 ps of
+# its core_clk pin, late against early with the derates (the partition's shift
+# constraints state that skew), and
 # the hclk registers within 15 ps of the core registers' mean at SS.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -349,6 +350,26 @@ detailed_placement
 estimate_parasitics -placement
 report_pins "placed"
 tree_slew "placed"
+
+# The figure that the partition's shift constraints state (85 ps): the late
+# arrival at one pin less the early arrival at the other, with the derates,
+# at each corner, both ways
+proc pin_time { pin corner side } {
+  sta::worst_slack_cmd $side
+  set found [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise $side]
+  return [expr { [dict get $found [list test_clk $corner rise]] * 1e12 }]
+}
+foreach corner {slow fast} {
+  set line [format "placed, test_clk at %s, late less early, core_clk pin over rclk pin / rclk pin over core_clk pin:" $corner]
+  foreach lane {0 1 2 3} {
+    set rclk u_lane$lane/rclk
+    set core u_lane$lane/core_clk
+    append line [format " lane%d %.1f / %.1f" $lane \
+      [expr { [pin_time $core $corner max] - [pin_time $rclk $corner min] }] \
+      [expr { [pin_time $rclk $corner max] - [pin_time $core $corner min] }]]
+  }
+  utl::info FLW 978 "$line ps"
+}
 
 # The tree is a clock in shift only, so the functional repairs that follow
 # would see its nets as plain wires and buffer them again. Its cells get their

@@ -127,9 +127,49 @@ foreach net [slow_clock_nets 50.0] {
   [[sta::sta_to_db_pin [lindex $far 0]] getNet] setSigType CLOCK
   incr repeaters
 }
+
+# Far loads
+# The estimate still reads low on a single long edge: on top-route-6 a leaf
+# buffer stood 65 um from the repeater that drove it, below its registers in
+# the south strip, and came out of routing with 69.2 ps of slew at TT. So
+# every clock cell that stands more than 48 um from its net's driver gets a
+# repeater of its own halfway, whatever the estimate says. Macros and
+# partitions are left out, since their clock pins are not at their origin.
+set far_reach [ord::microns_to_dbu 48.0]
+set far_loads {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [clock_net_driver $net]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $far_reach } {
+      lappend far_loads [list [$iterm getName /] [expr { ($driver_x + $x) / 2 }] [expr { ($driver_y + $y) / 2 }]]
+    }
+  }
+}
+set far_repeaters 0
+foreach load $far_loads {
+  lassign $load name x y
+  set pin [get_pins $name]
+  insert_buffer -load_pins $pin -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_far_repeater_$far_repeaters -net_name clock_far_repeater_net_$far_repeaters
+  [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+  incr far_repeaters
+}
+
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 992 "tree slew: $upsized drivers upsized, $repeaters repeaters"
+utl::info FLW 992 "tree slew: $upsized drivers upsized, $repeaters repeaters, $far_repeaters repeaters on far loads"
 report_insertion "slew repaired"
 
 # Partition balance

@@ -135,6 +135,154 @@ proc exclusive { inst offsets sign } {
   return 1
 }
 
+# Clock tree slew and skew
+# The project's clock-tree check holds every clock-tree pin to 60 ps of slew
+# at TT and core_clk's registers to 100 ps of skew at SS, on sign-off's
+# extraction of the routed wires. The tree stage judges both on the placement
+# estimate, which read low: top-route-6 came out of routing with 69.2 ps at
+# TT on a leaf buffer's input, 57 um from its driver, and 101.5 ps of skew
+# between the earliest top register and the registers behind the latest
+# register-file clock gates. Here, on the routed wires, the driver of every
+# clock net with a load over 55 ps at SS gets its faster twin, and then, while
+# the core_clk registers' arrivals at SS spread over more than 84 ps midway
+# between early and late (88 ps late, with the 5% derate), the clock cells
+# that drive only registers in the late tail get faster twins and those that
+# drive only registers in the early tail slower ones, from the leaf up to the
+# nearest cell that also clocks registers inside the window, one step a round.
+proc clock_load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst [expr { max($worst, [get_property [get_pins [$iterm getName /]] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+proc worst_clock_slew { } {
+  set worst 0.0
+  set where ""
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set slew [clock_load_slew $net]
+    if { $slew > $worst } {
+      set worst $slew
+      set where [$net getName]
+    }
+  }
+  return [list $worst $where]
+}
+
+set slew_swaps 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "NULL" || ![regexp {^(BUF|INV|ICG)} [[$driver getMaster] getName]] } {
+    continue
+  }
+  if { [clock_load_slew $net] > 55.0 } {
+    set twin [vt_twin $driver 1]
+    if { $twin ne "NULL" } {
+      $driver swapMaster $twin
+      incr slew_swaps
+    }
+  }
+}
+lassign [worst_clock_slew] worst where
+utl::info FLW 981 [format "clock slew: %d drivers faster, worst load slew %.1f ps at SS on %s" \
+  $slew_swaps $worst $where]
+
+# core_clk arrival of each top register at SS, in ps, by instance name
+proc core_arrivals { } {
+  lassign [::clock_arrival::measure core_clk] - arrivals -
+  set found {}
+  dict for {pin corners} $arrivals {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst ne "NULL" && [dict exists $corners slow] } {
+      dict set found [$inst getName] [expr { [dict get $corners slow] * 1e12 }]
+    }
+  }
+  return $found
+}
+
+proc spread { arrivals } {
+  set times [dict values $arrivals]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# A clock cell may change when every sink below it is a register in the tail
+proc in_tail { inst arrivals sign bound } {
+  foreach name [subtree_registers $inst] {
+    if { ![dict exists $arrivals $name] } {
+      return 0
+    }
+    set time [dict get $arrivals $name]
+    if { ($sign > 0 && $time <= $bound) || ($sign < 0 && $time >= $bound) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set skew_window 84.0
+set skew_swaps 0
+lassign [spread [core_arrivals]] early late
+utl::info FLW 982 [format "core_clk registers at SS: %.1f to %.1f ps, spread %.1f ps" $early $late [expr { $late - $early }]]
+for { set round 0 } { $round < 8 } { incr round } {
+  set arrivals [core_arrivals]
+  lassign [spread $arrivals] early late
+  if { $late - $early <= $skew_window } {
+    break
+  }
+  set changed {}
+  # sign 1: a late register, whose cells become faster; -1: an early one
+  foreach sign {1 -1} {
+    set bound [expr { $sign > 0 ? $early + $skew_window : $late - $skew_window }]
+    dict for {name time} $arrivals {
+      if { ($sign > 0 && $time <= $bound) || ($sign < 0 && $time >= $bound) } {
+        continue
+      }
+      set clock_pin [register_clock_pin [$block findInst $name]]
+      if { $clock_pin eq "NULL" } {
+        continue
+      }
+      set driver [clock_driver $clock_pin]
+      set candidate NULL
+      while { $driver ne "NULL" && [is_clock_cell $driver] && [in_tail $driver $arrivals $sign $bound] } {
+        if { [vt_twin $driver $sign] ne "NULL" } {
+          set candidate $driver
+        }
+        set input [clock_input $driver]
+        if { $input eq "NULL" } {
+          break
+        }
+        set driver [clock_driver $input]
+      }
+      if { $candidate ne "NULL" && [lsearch -exact $changed $candidate] < 0 } {
+        $candidate swapMaster [vt_twin $candidate $sign]
+        lappend changed $candidate
+        incr skew_swaps
+      }
+    }
+  }
+  if { ![llength $changed] } {
+    break
+  }
+}
+lassign [spread [core_arrivals]] early late
+lassign [worst_clock_slew] worst where
+utl::info FLW 983 [format "core_clk skew: %d clock cells swapped, registers at SS %.1f to %.1f ps, spread %.1f ps; worst load slew %.1f ps at SS" \
+  $skew_swaps $early $late [expr { $late - $early }] $worst]
+
 set clock_swaps 0
 for { set round 0 } { $round < 6 } { incr round } {
   set offsets [port_arrivals]

@@ -979,6 +979,23 @@ centre. Every copy gates the same clock by the same enable, so the function
 is unchanged and the equivalence check proves the copies as enables. At ten
 matchers 99 gates get 282 copies.
 
+The tree builder's result is repaired in two places. In the tree stage,
+drivers whose loads see more than 45 ps in the placement estimate become
+BUFx16f, far loads of slow nets get one repeater, and every clock cell that
+stands more than 48 um from its net's driver gets a repeater of its own
+halfway, whatever the estimate says. The estimate reads low on a single long
+edge: on top-route-6 a leaf buffer 65 um below its driver, beside its
+registers in the south strip, came out of routing with 69.2 ps of slew at TT.
+Then, on the routed wires, the ECO stage gives the driver of every clock net
+with a load over 55 ps at SS its faster Vt twin, and narrows core_clk's
+spread. While the top registers' arrivals at SS (midway between early and
+late) spread over more than 84 ps, the clock cells that drive only registers
+in the late tail get a faster twin and those that drive only registers in the
+early tail a slower one, one step a round. The twins share a footprint, so no
+wire moves. The late tail is the register file behind its gated branches,
+which the tree builder balances only coarsely. On top-route-6 57 cells took
+the skew from 101.5 to 83.4 ps at SS on sign-off's extraction.
+
 ``hclk`` drives only ``frlt_ahb`` and the slave's side of the synchronizers,
 from the west edge. Its own tree is short (about 95 ps at SS).
 

@@ -14,6 +14,14 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/constraints/frlt_lane.shift.sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so with scan_en held the registers behind the gates (the elastic
+# buffer's entries and output stage among them) go untimed here, while
+# sign-off times them. The repair therefore leaves scan_en free, and its own
+# paths out.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1041,7 +1041,12 @@ arrival at the other:
 The partition's shift constraints state 85 ps, the measured 75.2 ps with
 10 ps for a different route, as inter-clock uncertainty on top of the 8 ps
 hold uncertainty, and the partition's own shift hold repair and sign-off
-cover it. An earlier figure of 30 ps counted the nominal residue only, and
+cover it. The repair leaves ``scan_en`` free, because OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1. With the enable
+held, the elastic buffer's entries and output stage sat behind gates and went
+unrepaired, and sign-off, which times them, missed shift hold by 33.6 ps at
+FF on 161 endpoints once the skew was 85 ps. Our flat timing leaves
+``scan_en`` free in shift for the same reason. An earlier figure of 30 ps counted the nominal residue only, and
 flat timing then missed shift hold by 14.6 ps at FF inside the partitions on
 top-route-6. The tree stage reports the same late-less-early figure at SS and
 FF for each partition, and flat timing of the routed top checks it on the real

@@ -1322,6 +1322,46 @@ module frlt_tb;
     flip_bit[lane] = 7;
   endtask
 
+  // The markers stay away after the four misses that drop the lock. The miss count starts again at
+  // the next code lock, so the lane hunts for four 64-word windows (384 ns) before it returns to the
+  // search. STATUS is read back to back for 250 ns of that time. At a run length of 31 a return to
+  // the search would show as about 50 ns without code lock, longer than one read.
+  task automatic hunt_after_missed_markers(input int lane, input string what);
+    logic [31:0] status;
+    longint block;
+    real hunt_seen;
+    real give_up;
+    clear_errors();
+    block = newest_block() + 2;
+    flip_markers_to_data(lane, block, 10);
+    wait_delivered(block - 1, {what, ": before the missed markers"});
+    allow_gap();
+    while (lane_block(lane) < block + 3 || lane_position(lane) < 4) begin
+      #10.0;
+    end
+    #40.0;
+    check_lane_dropped(lane, {what, ": four missed markers"});
+
+    give_up = $realtime + 200.0;
+    do begin
+      reg_read(STATUS, status);
+    end while (!status[lane] && $realtime < give_up);
+    if (!status[lane]) begin
+      fail($sformatf("%s: no code lock after the drop (STATUS %h)", what, status));
+    end
+    hunt_seen = $realtime;
+    while ($realtime < hunt_seen + 250.0) begin
+      reg_read(STATUS, status);
+      if (!status[lane] || status[4 + lane]) begin
+        fail($sformatf("%s: STATUS %h %0.1f ns into the hunt, expected code lock alone", what, status,
+                       $realtime - hunt_seen));
+        break;
+      end
+    end
+    flip_count[lane] = 0;
+    relock_after(5'b10000, {what, ": relock once the markers return"});
+  endtask
+
   task automatic run_errors();
     logic [31:0] errors;
     longint block;
@@ -1366,6 +1406,14 @@ module frlt_tb;
     #40.0;
     check_lane_dropped(1, "four missed markers");
     relock_after(5'b10000, "relock after missed markers");
+
+    // A lane that lost lock to missed markers and still sees none keeps code lock for four hunt windows
+    disable_lanes();
+    reg_write(LOCK_CFG, 32'h0010_041F);
+    bring_up(4'hF, 1000.0, "lock with run length 31");
+    steady(2, "run length 31");
+    hunt_after_missed_markers(0, "lane 0 hunting after missed markers");
+    hunt_after_missed_markers(2, "lane 2 hunting after missed markers");
 
     // A lower miss limit and invalid limit
     disable_lanes();

@@ -1364,6 +1364,7 @@ module frlt_tb;
 
   task automatic run_errors();
     logic [31:0] errors;
+    logic [31:0] lock_status;
     longint block;
 
     // Near-marker symbols, hit ones reading as K0, and hit markers after lock. The lanes are
@@ -1529,7 +1530,25 @@ module frlt_tb;
     #40.0;
     check_lane_dropped(1, "one invalid character under a limit of 0");
     relock_after(5'b10100, "relock after one invalid character");
+
+    // A run length of 0 acts as 1, so a stream without one valid word gives no code lock
     disable_lanes();
+    reg_write(LOCK_CFG, 32'h0010_0400);
+    for (int lane = 0; lane < 4; lane++) begin
+      garbage_left[lane] = 500;
+    end
+    enable_lanes(4'hF);
+    repeat (6) begin
+      #40.0;
+      reg_read(STATUS, lock_status);
+      if (lock_status[7:0] != 8'h00) begin
+        fail($sformatf("code lock on invalid words under a run length of 0 (STATUS %h)", lock_status));
+      end
+    end
+    disable_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      garbage_left[lane] = 0;
+    end
     reg_write(LOCK_CFG, LOCK_CFG_RESET);
   endtask
 

@@ -39,11 +39,14 @@ module frlt_tb;
   logic       hclk;
   logic       test_clk;
 
+  real core_high_ns = 0.445;
+  real core_low_ns = 0.444;
+
   initial begin
     core_clk = 1'b0;
     forever begin
-      #0.444 core_clk = 1'b1;
-      #0.445 core_clk = 1'b0;
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
     end
   end
 
@@ -1221,6 +1224,65 @@ module frlt_tb;
     clear_errors();
   endtask
 
+  // A core clock slower than the lane clock fills the elastic buffer, and the lane then cuts every
+  // block it opens. Lane 0 runs alone with a two-byte error in block n. The core clock slows to 20 ns
+  // just after block n has been read and returns to full speed once block n + 5 has started, about
+  // 20 core cycles later and still inside the 41 cycles of block n's record. Four or more cut blocks
+  // therefore wait behind that record, and three of them must get their failed records.
+  task automatic overrun_behind_codeword();
+    logic [31:0] corrected [2];
+    logic [31:0] failed [2];
+    logic [31:0] delivered [2];
+    logic [31:0] dropped [2];
+    logic [31:0] errors;
+    logic [35:0] source;
+    longint block;
+
+    allow_gap();
+    reg_write(CTRL, 32'h1);
+    repeat (60) @(posedge core_clk);
+    clear_errors();
+    read_counters(corrected[0], failed[0], delivered[0], dropped[0]);
+    block = lane_block(0) + 2;
+    for (int position = 30; position < 62 && swapped_word[0] == NEVER; position++) begin
+      source = source_word(0, block * 64 + position);
+      if (source[8:0] != source[17:9]) begin
+        swapped_word[0] = block * 64 + position;
+      end
+    end
+
+    while (lane_block(0) < block + 1 || lane_position(0) < 10) begin
+      @(posedge rclk[0]);
+    end
+    core_high_ns = 10.0;
+    core_low_ns = 10.0;
+    while (lane_block(0) < block + 5 || lane_position(0) < 20) begin
+      @(posedge rclk[0]);
+    end
+    core_high_ns = 0.445;
+    core_low_ns = 0.444;
+    swapped_word[0] = NEVER;
+
+    #400.0;
+    read_counters(corrected[1], failed[1], delivered[1], dropped[1]);
+    reg_read(ERRORS, errors);
+    $display("frlt_tb: overrun: %0d failed and %0d corrected records, ERRORS %h", failed[1] - failed[0],
+             corrected[1] - corrected[0], errors[4:0]);
+    if (corrected[1] - corrected[0] != 32'd1) begin
+      fail($sformatf("overrun: CNT_CORRECTED rose by %0d, expected 1 for block n", corrected[1] - corrected[0]));
+    end
+    if (failed[1] - failed[0] < 32'd3) begin
+      fail($sformatf("overrun: CNT_FAILED rose by %0d, expected at least the three records that wait",
+                     failed[1] - failed[0]));
+    end
+    if (errors[3:2] != 2'b11) begin
+      fail($sformatf("overrun: ERRORS %h, expected the cut and failed-record bits", errors));
+    end
+
+    enable_lanes(4'hF);
+    wait_lock(4'hF, 500.0, "relock after the overrun");
+  endtask
+
   task automatic run_lock();
     logic [31:0] dropped;
     logic [31:0] dropped_after;
@@ -1298,6 +1360,10 @@ module frlt_tb;
     reg_write(LOCK_CFG, LOCK_CFG_RESET);
     reg_expect(LOCK_CFG, LOCK_CFG_RESET, 32'hFFFF_FFFF, "limits restored");
     bring_up(4'hF, 500.0, "lock with the limits restored");
+    steady(2, "limits restored");
+
+    // Cut blocks queued behind a record while the core clock runs slower than the lanes
+    overrun_behind_codeword();
     steady(4, "lock tail");
   endtask
 

@@ -1171,8 +1171,10 @@ plusarg.
    Run         Checks
    ==========  ===========================================================================
    workload    every super-block at 0 to 2 byte errors a codeword, counters, line rate
-   lock        all 36 bit offsets, bit slips, lock loss, blocks cut just after a codeword
-   errors      near-marker symbols, missed markers, limits, uncorrectable and miscorrected
+   lock        all 36 bit offsets, bit slips, lock loss, blocks cut just after a codeword,
+               five blocks cut behind one record with the core clock at 20 ns
+   errors      near-marker symbols, missed markers, limits, the hunt after a loss to missed
+               markers, a run length of 0 on invalid words, uncorrectable and miscorrected
                codewords
    skew        60 characters delivered, overflow above the threshold, recovery
    resets      each reset alone and together at its minimum length, AHB and core resets
@@ -1183,17 +1185,44 @@ plusarg.
                mask bit of every matcher walked alone
    ==========  ===========================================================================
 
-The seven runs take 17.5 s of simulation together. In the mask walk the
-trigger comes on the fourth word that has the matcher's value in the walked
-bit, so a mask bit that compares nothing fires early on any super-block whose
-words 1 to 4 don't all share that value.
+The seven runs simulate 442 us together, which took 20 to 28 s of simulation
+in our bench checks, depending on the build machine's load. In the mask walk
+the trigger comes on the fourth word that has the matcher's value in the
+walked bit, so a mask bit that compares nothing fires early on any
+super-block whose words 1 to 4 don't all share that value.
 
-At ten matchers the top's mutant run catches 28 of 30 mutants over all
+Two checks of the errors run watch the lock state machine through ``STATUS``.
+After lanes 0 and 2 in turn have lost lock to four missed markers, their
+markers stay away for six more blocks. The miss count starts again at the next
+code lock, so the lane must hold code lock, without block lock, for four hunt
+windows (384 ns). ``STATUS`` is read back to back for 250 ns of that time, at a
+run length of 31, so that a return to the search would show for about 50 ns,
+longer than one read. With a run length of 0 and nothing but invalid words on
+the lanes, no lane may show code lock, since the 0 acts as 1 and no word is
+valid.
+
+The overrun at the end of the lock run is the one test outside the rated
+clocks. At those clocks the elastic buffer never fills, and every other cut
+needs a lock loss, a disable or a lane reset, after which the lane needs at
+least 64 words to regain block lock. So at most one cut record ever waits
+behind a record in progress. To reach more, lane 0 runs alone with a two-byte
+error in block *n*, and the core clock slows to 20 ns from just after block
+*n* has been read until block *n* + 5 has started, then returns to full
+speed. The buffer fills, the lane cuts blocks *n* + 1 to *n* + 5, and all five
+cuts come within the 41 cycles of block *n*'s record. The run expects the
+corrected record of block *n*, at least the three failed records that can
+wait (the interface specification, section Records), the cut and
+failed-record bits in ``ERRORS``, and normal delivery once all lanes are
+enabled again.
+
+The mutant counts below come from the sign-off command's mutant check of each
+level, with its default draw, run on the RTL with the bench as described
+here. At ten matchers the top's run catches 28 of 30 mutants over all
 modules and 19 of 20 in control logic (bars 26 and 14), with one set aside
 and one proved equivalent. The partition's own run, on the same bench,
-catches 28 of 30 and 19 of 20 with one proved equivalent. The three mutants
-that survive at the top are the first three weaknesses below, and none of
-them can be told apart at the ports.
+catches 30 of 30 and 20 of 20, with one more proved equivalent. The three
+mutants that survive at the top are the first three weaknesses below, and
+none of them can be told apart at the ports.
 
 Weaknesses
 ----------
@@ -1205,39 +1234,50 @@ Weaknesses
    * - Weakness
      - Figure
      - Covered by
-   * - The tag of a cut block's failed record, when two such records wait
-       behind a record in progress, is not checked. With the increment of the
-       waiting tag removed, the second cut record takes the first one's tag.
-     - A lane needs at least 64 words (about 108 core cycles) after a cut to
-       regain block lock, while a record is in progress for at most 41 cycles,
-       so at the rated clocks only one cut record ever waits. The lock and errors
-       runs have 9 cuts behind a record in progress and never a second one
-       waiting.
-       Even with two, the wrong tag names a block that the top has already
-       discarded.
-     - Nothing. Only the partition's ``fix_tag`` output would show it, and the
-       bench may not reach it. The partition's run has the same survivor in
-       the limit of three waiting cuts. The lock run checks the single waiting cut
-       record at the ports (super-block *n* intact, *n* + 1 dropped, one
-       failed record).
+   * - The tag of a cut block's failed record, when two or more such records
+       wait behind a record in progress, is not checked. With the increment of
+       the waiting tag removed, every waiting cut record takes the first one's
+       tag.
+     - At the rated clocks only one cut record ever waits, since a lane needs
+       at least 64 words (about 108 core cycles) after a cut to regain block
+       lock, while a record is in progress for at most 41 cycles. The lock
+       run's overrun, with the core clock at 20 ns, has five cuts behind one
+       record, three of them waiting. The wrong tags then name blocks that the
+       top has already discarded on their abort entries, so no port changes.
+     - Nothing. Only the partition's ``fix_tag`` output shows it, and the
+       bench stays at the ports. The overrun checks how many of the waiting
+       records arrive, and the cuts just after a codeword in the lock run check
+       the single waiting record at the ports.
    * - A read side of the elastic buffer that ignores the core reset is not
        seen. It goes on reading stale entries until its pointer wraps to the
        write side's zero, and it then stands where a cleared one would.
-     - The last stale read came 19 core cycles into the core reset, against
-       its minimum of 64 cycles.
-     - The resets run, which after every core reset alone checks that clean
-       traffic gives no failed or corrected record and no cut block. A write
-       pointer that misses the core reset fails it with 1 to 3 failed records.
+     - With the read side's core reset removed in a copy of the RTL, the last
+       stale read came at most 21 core cycles into any core reset of the
+       resets run, against the reset's minimum of 64. The reads start about 3
+       core cycles after the write side's pointer returns to zero, which takes
+       up to three ``rclk`` cycles, and there are at most 15 of them. So only a
+       lane clock slower than about 13 ns (below about 2.7 Gb/s a lane) could
+       carry one past the end of a 64-cycle reset, and the top would then act
+       only on a stale word 0.
+     - Nothing at the ports. Inside the reset the stale reads show only on the
+       partition's ``dec_valid``, while the top's flops are still in reset.
+       The resets run's clean restart after every core reset catches a write
+       side that misses the reset (1 to 3 failed records), and it would catch
+       a stale word 0 that reached the top.
    * - A lane clocked on the falling edge of its ``rclk`` is not seen.
-     - The lane word changes 0.05 to 0.60 ns after the rising edge, so with a
-       50% duty cycle the falling edge at 0.75 ns takes the same word half a
-       period early, which the lanes' own phase differences already cover.
-       Only a duty cycle under 40% with invalid data in the change window
+     - The lane word is valid from 0.60 ns after a rising edge to 0.05 ns after
+       the next one, so with a 50% duty cycle the falling edge at 0.75 ns takes
+       a settled word, the one that the next rising edge would take. The lane
+       then sees the same words in the same order half a period early.
+       ``rclkN`` is asynchronous to ``core_clk`` and the lanes' phases differ
+       anyway, so nothing at the ports depends on that half period. Only a
+       duty cycle under 40% with the data changing under the falling edge
        would show it, and the constraints describe no such clock.
      - Static timing alone, which times ``laneN_data`` from the rising edge of
-       ``rclkN``. An inverted mux would move the capture to the falling edge,
-       0.13 ns after the latest data at the partition's budget of 0.62 ns.
-       Whether sign-off timing would flag that was not tried.
+       ``rclkN``. A capture on the falling edge is a half-cycle path, which
+       would leave about 0.02 ns of the 0.77 ns setup margin that the lane
+       inputs keep (see `Partition port budgets`_), so the slack check is not
+       sure to flag it. It was not tried.
    * - No run stops an ``rclk``. The write side of each elastic buffer sees a
        core reset only through its ``rclk``, so with that clock stopped
        through a core reset the two pointers would no longer agree.
@@ -1245,15 +1285,3 @@ Weaknesses
        failed records and every ``ERRORS`` bit once the lanes came back.
      - The rule that each clock runs while its reset is low, read to include
        ``rclkN`` during a core reset.
-   * - The missed-marker count of a lane that lost lock to missed markers is
-       not seen to clear at the next code lock. Left at the limit, it drops
-       the lane again at the first miss of its marker hunt.
-     - It shows only when the first hunt window after such a loss also has no
-       marker, and then as one more code lock (16 words at the default run
-       length) inside the 500 ns lock bound.
-     - Nothing. A survivor of the partition's run.
-   * - A run length of 0 is never written, so its reading as 1 is not
-       checked. The limits of 0 are tested for missed markers and invalid
-       characters only.
-     - One survivor of the partition's run, a run length that reads as 0.
-     - Nothing.

@@ -157,15 +157,6 @@ proc measure_corner {} {
     set ::clock_tree_built [expr {![dict get $job ideal]}]
     source [file join $root constraints frlt_top.$mode.sdc]
     puts $result [list clocks [expr {[dict get $job ideal] ? "ideal" : "propagated"}]]
-
-    # OpenSTA passes no clock edge through a clock gate whose test enable is
-    # held at 1, which would leave every register behind a gate untimed in
-    # shift. Sign-off times them, so scan_en is left free here and its own
-    # paths out.
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-        set_false_path -from [get_ports scan_en]
-    }
     if {$mode eq "func"} {
         for {set lane 0} {$lane < 4} {incr lane} {
             lane_exceptions $lane [file join $root constraints frlt_lane.func.sdc]

@@ -318,10 +318,12 @@ An abort is the exception. It can end a block in any cycle, for example two
 entries after the word 63 of the previous block, while that block's record is
 still being computed. The cut block gets a failed record (``fix_fail`` = 1,
 ``fix_count`` = 3). When it lands while another record is in progress, it is
-held and sent after that record, at worst about 40 cycles after its abort. A
-second abort cannot follow within 48 cycles, since the lane must first regain
-block lock, so one holding register is enough and no record is ever lost or
-overwritten.
+held and sent after that record, at worst about 40 cycles after its abort. At the
+rated clocks a second abort cannot follow within 48 cycles, since the lane
+must first regain block lock, so only one cut record ever waits. The RTL
+counts up to three waiting cut records all the same, which covers a core
+clock slower than the lane clock (the bench's overrun in the lock run queues
+five cuts behind one record and sees the three that can wait).
 
 The partition closes every block it opens with its word 63 or with one abort
 entry, also across a lane reset or disable (see `Elastic buffer`_). The top
@@ -1041,12 +1043,13 @@ arrival at the other:
 The partition's shift constraints state 85 ps, the measured 75.2 ps with
 10 ps for a different route, as inter-clock uncertainty on top of the 8 ps
 hold uncertainty, and the partition's own shift hold repair and sign-off
-cover it. The repair leaves ``scan_en`` free, because OpenSTA passes no clock
-edge through a clock gate whose test enable is held at 1. With the enable
+cover it. The repair leaves ``scan_en`` free, because with the kit's Liberty OpenSTA
+passes no clock edge through a clock gate whose test enable is held at 1. With the enable
 held, the elastic buffer's entries and output stage sat behind gates and went
 unrepaired, and sign-off, which times them, missed shift hold by 33.6 ps at
-FF on 161 endpoints once the skew was 85 ps. Our flat timing leaves
-``scan_en`` free in shift for the same reason. An earlier figure of 30 ps counted the nominal residue only, and
+FF on 161 endpoints once the skew was 85 ps. Our own scripts read
+run-time copies of the kit's SEQ Liberty without that condition, so flat
+timing holds ``scan_en`` and still times those registers. An earlier figure of 30 ps counted the nominal residue only, and
 flat timing then missed shift hold by 14.6 ps at FF inside the partitions on
 top-route-6. The tree stage reports the same late-less-early figure at SS and
 FF for each partition, and flat timing of the routed top checks it on the real

@@ -69,10 +69,11 @@ mutant results):
 * About 49% of three-error codewords miscorrect, and the marking of such words catches only most of them.
 * The marker hunt follows one candidate, so a false K0 ahead of the marker can starve it.
 * Detection of a bit slip takes about 1.5 blocks.
-* Three mutants of the top's run survive, each with no test at the ports that can tell it apart: the cut-record order
-  in `frlt_rs_search` (it needs two cut records waiting at once, which the lock timing does not allow), the elastic
-  buffer's read side left out of a core reset (its stale reads end 19 cycles into the 64-cycle minimum reset), and an
-  inverted rclk mux (a 50% duty cycle puts the falling edge inside the data's valid window; only static timing sees it).
+* Three mutants of the top's run survive, each with no test at the ports that can tell it apart: the tag of waiting
+  cut records in `frlt_rs_search` (two wait only with the core clock slower than the lane clock, and the wrong tags
+  name blocks that the top has already discarded), the elastic buffer's read side left out of a core reset (its stale
+  reads end 21 cycles into the 64-cycle minimum reset), and an inverted rclk mux (a 50% duty cycle puts the falling edge
+  inside the data's valid window; only static timing sees it). The partition's own run catches all 30 of its mutants.
 * The elastic buffer's write side sees a core reset only through its rclk, so a core reset while rclk is stopped would
   leave the pointers mismatched; no run stops rclk.
 * A word-0 miscorrection does not reach `cap_err`, since word 0 never reaches the capture port.

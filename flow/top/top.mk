@@ -59,7 +59,7 @@ TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl flow
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
-TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl
+TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl flow/top/grt_hook.tcl
 TOP_ECO_INPUTS := flow/top/eco.tcl
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
@@ -147,7 +147,8 @@ TOP_LATE = SKIP_REPORT_METRICS=1 PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/top/f
 
 $(TOP_STAMPS)/grt.$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	$(call top_clear_from,6)
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-5_1_grt
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) SKIP_INCREMENTAL_REPAIR=1 \
+		POST_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/top/grt_hook.tcl do-5_1_grt
 	touch $@
 
 # Detailed routing, then any net that the router's last report still names is

@@ -1,0 +1,25 @@
+# Repair on global-route parasitics, each round followed by a full global route
+#
+# The stock stage routes the repaired nets incrementally, with no rip-up
+# iterations. On a clean build of the ten-matcher top the first route needed
+# four extra iterations to clear its overflow, and after 724 hold buffers the
+# incremental route ended congested (GRT-0116), while a full route of the same
+# database cleared again in four. So the stage runs with its incremental
+# repair skipped, and the same repairs come here.
+
+proc full_global_route { report } {
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/$report
+  estimate_parasitics -global_routing
+}
+
+repair_design_helper
+detailed_placement
+full_global_route congestion_post_repair_design.rpt
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+full_global_route congestion_post_repair_timing.rpt
+
+write_guides $::env(RESULTS_DIR)/route.guide

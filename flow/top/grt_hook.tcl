@@ -5,7 +5,9 @@
 # four extra iterations to clear its overflow, and after 724 hold buffers the
 # incremental route ended congested (GRT-0116), while a full route of the same
 # database cleared again in four. So the stage runs with its incremental
-# repair skipped, and the same repairs come here.
+# repair skipped, and the same repairs come here. Its antenna step is skipped
+# too: the kit has no antenna rules or diode, and the step's placement check
+# would otherwise read the tree stage's placement against this stage's padding.
 
 proc full_global_route { report } {
   global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \

@@ -910,6 +910,13 @@ and 0.15 on M7). With the flat setting M5 carried 7% of its tracks and M7
 spacing on M3 and M4 and cut spacing on V3 and V4. With the adjustments M5
 carries 18% and M7 5%, for 16% more wire.
 
+At these settings the first global route of the top needs a few of its
+overflow iterations, and the stock stage then routes the nets that its repairs
+changed incrementally, with none. On one build that ended congested after
+724 hold buffers, while a full route of the same database cleared in four
+iterations. The top's global-route stage therefore follows each of its two
+repairs (design rules, then setup and hold) with a full global route.
+
 The partition grid is M1 and M2 rails with M5 and M6 straps, and its M6 straps
 are its supply pins. The top grid has rails in its own rows, the same M5 and
 M6 straps, and M8 and M9 straps over the whole die that reach the partitions

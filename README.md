@@ -105,12 +105,16 @@ the partition's views and runs outside CI.
 
 `make abstract-lane` builds the partition to GDS and its views, and `make final-top eco-top views-top` builds the top.
 Every stage is redone when the content of its inputs changes, whatever the file dates, and every result is rebuilt from
-the committed files into `build/`. The flow runs on 6 threads (`NUM_CORES`), since results repeat exactly only at a
-fixed count (the top's last route, top-route-6, ran on 14, `make route-top NUM_CORES=14`, after placement and global
-routing on 8). After global placement the top splits every clock gate whose registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`), and its global routing takes less of M2 to M4 than the platform's default (`flow/top/fastroute.tcl`). The top's clock-tree stage builds the test clock's own tree to the six clock muxes and balances it in shift
-(`flow/top/shift_balance.tcl`). The ECO stage on the routed top gives the clock cells of any core_clk port registers that stand more than
-38 ps from the clock's mean arrival a faster or slower Vt twin, to hold them within 44.4 ps, and then mends the last
-setup and hold misses by Vt twins, which move no wire (`flow/top/eco.tcl`).
+the committed files into `build/`. The thread count is `NUM_CORES` (6 by default); results repeat exactly only at a
+fixed count, and the release build ran every stage on 14. After global placement the top splits every clock gate whose
+registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`). Its clock-tree stage puts a repeater
+halfway to every clock cell more than 48 um from its driver, builds the test clock's own tree to the six clock muxes and
+balances it in shift (`flow/top/cts_hook.tcl`, `flow/top/shift_balance.tcl`). Its global routing takes less of M2 to M4
+than the platform's default (`flow/top/fastroute.tcl`) and routes in full after each repair (`flow/top/grt_hook.tcl`).
+The ECO stage on the routed top gives Vt twins, which move no wire, to the drivers of slow clock nets, to the clock
+cells of core_clk's early and late tails until its registers spread over at most 84 ps at SS, and to the clock cells of
+port registers more than 38 ps from the mean arrival, and then mends the last setup and hold misses the same way
+(`flow/top/eco.tcl`).
 
 `make signoff` rebuilds both levels from a clean checkout, runs `signoff run` on each level into `build/signoff/`, runs
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into

@@ -327,8 +327,8 @@ utl::info FLW 988 [format "port registers: %d clock cells swapped, worst offset 
 # moves no wire. A setup path gets faster twins, largest stage delay first,
 # and a hold path slower ones, until each path has its margin. A swap is kept only while the other
 # check keeps 5 ps at the cell's output and its worst slack stays above its
-# margin or where it was. Registers keep their Vt, since their clock pins load
-# the tree.
+# margin or where it was. Registers keep their Vt, apart from a hold path's
+# launching register as a last resort.
 set ::vt_swaps {setup 0 hold 0}
 
 # OpenSTA's properties are in the Liberty unit, ps
@@ -345,23 +345,34 @@ proc output_slack { inst side } {
   return $worst
 }
 
-# Cells of a path's data part, with each one's stage delay, largest first
-proc path_cells { path_end } {
+# Cells of a path's data part, with each one's stage delay, largest first. A
+# hold path may also slow its launching register, last, where every other cell
+# is already at the slowest twin: the register's clock pin keeps its load, and
+# its clock-to-output grows by a few picoseconds at FF.
+proc path_cells { path_end { side max } } {
   set cells {}
+  set launch {}
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if { [get_property $pin direction] eq "output" && ![sta::is_clock $pin] } {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
-           && $previous ne "" } {
-        lappend cells [list $inst [expr { $arrival - $previous }]]
+      if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && $previous ne "" } {
+        if { ![[$inst getMaster] isSequential] } {
+          lappend cells [list $inst [expr { $arrival - $previous }]]
+        } elseif { $side eq "min" && ![llength $launch] } {
+          set launch [list $inst [expr { $arrival - $previous }]]
+        }
       }
     }
     set previous $arrival
   }
-  return [lsort -real -decreasing -index 1 $cells]
+  set cells [lsort -real -decreasing -index 1 $cells]
+  if { [llength $launch] } {
+    lappend cells $launch
+  }
+  return $cells
 }
 
 # A swap invalidates the timer's paths, so each path is first reduced to its
@@ -380,7 +391,7 @@ proc fix_paths { side step other target } {
     set work {}
     foreach path_end [find_timing_paths -path_delay $side -corner $corner -slack_max $target \
         -group_path_count 500 -endpoint_path_count 1] {
-      lappend work [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]]
+      lappend work [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end $side]]
     }
     if { ![llength $work] } {
       return

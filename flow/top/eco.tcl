@@ -351,26 +351,26 @@ proc output_slack { inst side } {
 # its clock-to-output grows by a few picoseconds at FF.
 proc path_cells { path_end { side max } } {
   set cells {}
-  set launch {}
   set previous ""
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if { [get_property $pin direction] eq "output" && ![sta::is_clock $pin] } {
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && $previous ne "" } {
-        if { ![[$inst getMaster] isSequential] } {
-          lappend cells [list $inst [expr { $arrival - $previous }]]
-        } elseif { $side eq "min" && ![llength $launch] } {
-          set launch [list $inst [expr { $arrival - $previous }]]
-        }
+      if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
+           && $previous ne "" } {
+        lappend cells [list $inst [expr { $arrival - $previous }]]
       }
     }
     set previous $arrival
   }
   set cells [lsort -real -decreasing -index 1 $cells]
-  if { [llength $launch] } {
-    lappend cells $launch
+  if { $side eq "min" } {
+    set start [get_property $path_end startpoint]
+    if { ![catch { set inst [sta::sta_to_db_inst [$start instance]] }] && $inst ne "NULL"
+         && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
+      lappend cells [list $inst 0.0]
+    }
   }
   return $cells
 }

@@ -140,7 +140,7 @@ grep -q '^module SDFHx1_ASAP7_75t_L' "$out/cells.v" || fail "no scan flop model 
 # instance of them has no connection.
 used=$(cat "${sources[@]}" | sed -n 's/^ *\([A-Za-z0-9_]*_ASAP7_75t_[A-Z]*\) .*/\1/p' | sort -u)
 for cell in $used; do
-    [ "$cell" = ICGx1_ASAP7_75t_L ] && continue
+    case "$cell" in ICGx1_ASAP7_75t_L|ICGx1_ASAP7_75t_R|ICGx1_ASAP7_75t_SL) continue ;; esac
     grep -q "^module $cell(" "$out/cells.v" && continue
     if grep -h "^ *$cell " "${sources[@]}" | grep -qv '();$'; then
         fail "no model for cell $cell"
@@ -156,7 +156,7 @@ timeout $remaining verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING \
     --top-module scan_shift_tb --Mdir "$out/obj" -o scan_shift \
     "${defines[@]}" \
-    "$root/tb/scan/scan_shift_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$out/cells.v" "${sources[@]}" \
+    "$root/tb/scan/scan_shift_tb.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/tb/models/ICGx1_ASAP7_75t_twins.v" "$out/cells.v" "${sources[@]}" \
     > "$out/build.log" 2>&1 || fail "Verilator build failed or timed out (see $out/build.log)"
 
 # Run

@@ -1048,7 +1048,13 @@ arrival at the other:
   worse direction of the worst partition.
 
 The partition's shift constraints state 85 ps, the measured 75.2 ps with
-10 ps for a different route, as inter-clock uncertainty on top of the 8 ps
+10 ps for a different route. That margin was not enough on the release build
+(signoff-run-1), where routing moved the nominal pin difference by up to 23 ps
+and late less early came to 94.2 ps at SS and 65.6 ps at FF. Flat timing of
+that top still passes shift hold (+19.0 ps at SS, +5.1 ps at FF), since at SS
+the partition's paths have more delay than its FF-bound hold repair needs, but
+the stated figure does not bound the top at SS and stays an open item. The
+figure is stated as inter-clock uncertainty on top of the 8 ps
 hold uncertainty, and the partition's own shift hold repair and sign-off
 cover it. The repair leaves ``scan_en`` free, because with the kit's Liberty OpenSTA
 passes no clock edge through a clock gate whose test enable is held at 1. With the enable

@@ -210,3 +210,23 @@ the cause and the fix of each.
      - 0
      - 9,497, 967, 424, 15, 3, 3, 0 after passes 0 to 6
      - 34,272 cells at the final stage
+   * - signoff-run-0
+     - e8c17a2, 14 threads
+     - frlt_lane, shift pin skew 85 ps
+     - partition to views; its early sign-off run; stopped
+     - sign-off: +64.8 setup
+     - 0
+     - sign-off: -33.6 shift hold at FF (161 endpoints behind clock gates)
+     - 0
+     - 0
+     - 1,755.1 (cell area)
+   * - signoff-run-1
+     - a86516e to c40b61e (see its record), 14 threads
+     - frlt_lane and frlt_top, release 1.0
+     - make signoff, all 15 steps passed, not in one go; release runs
+     - sign-off: +58.7 partition, +6.18 top (func SS)
+     - 0
+     - sign-off: +12.4 partition, +5.08 top (FF, estimate)
+     - 0
+     - 8,921, 1,003, 469, 9, 0 after passes 0 to 4
+     - 1,790.9 partition, 5,045.4 top (cell area)

@@ -21,11 +21,11 @@ the block ties the two instances together. They may share ``core_clk``,
 instance from ``STATUS[19:16]`` (10).
 
 Figures below name the run that produced them, as listed in the project's run
-table. The top with 10 matchers and its own test clock tree is routed
-(top-route-6) and was signed off as top-signoff-4. The partition is
-lane-route-3, signed off as lane-signoff-3. Figures of the last top with
-4 matchers (top-route-3, top-signoff-3) are kept only where the ten-matcher
-top was not measured, and they are labelled with their run.
+table. Both levels were built and signed off together in signoff-run-1. The
+partition's layout there carries more shift hold buffers than before, and the
+top, with 10 matchers and its own test clock tree, was rebuilt from synthesis
+on that partition. A figure of the last top with 4 matchers (top-route-3) is
+kept only where it explains a design choice, and it is labelled with its run.
 
 
 Outline, pins and layers
@@ -34,15 +34,15 @@ Outline, pins and layers
 The top is 332.640 by 110.970 um (36,913 um²). Its core runs from 1.080 to
 331.560 um in x and from 1.080 to 109.890 um in y, which is 330.48 by
 108.81 um (35,960 um²), an inset of 1.08 um from every edge. The floorplan
-was sized at 52% utilization from the synthesized areas (top-route-6). The
-lane partition is 61.776 by 53.460 um (lane-route-3).
+was sized at 52% utilization from the synthesized areas (signoff-run-1). The
+lane partition is 61.776 by 53.460 um (signoff-run-1).
 
 The PLL keep-out is a sixth of the die's width by a quarter of its height,
 centred on the south edge and snapped to the placement grid. On this die it
 runs from x = 138.672 to 193.968 um and from y = 0 to 27.810 um, which is
-55.296 by 27.810 um (top-route-6). The four partitions stand on the south
+55.296 by 27.810 um (signoff-run-1). The four partitions stand on the south
 edge, two on each side of the keep-out, and the four SRAMs stand above it.
-Their placement on top-route-6 is given below. Lanes 0 and 1, and lanes 2
+Their placement on signoff-run-1 is given below. Lanes 0 and 1, and lanes 2
 and 3, are 3.888 um apart, and the channel between lanes 1 and 2 holds the
 keep-out.
 
@@ -127,19 +127,19 @@ The keep-out holds the PHY's PLL. The block puts no cell, no row and no wire,
 signal or supply, on M1 to M7 inside it. Only the block's M8 and M9 supply
 straps and the vias between them cross it, and the PLL's layout must allow for
 them. Our floorplan check confirmed this on the routed top, with all 53 of its
-checks passed (top-route-6).
+checks passed (signoff-run-1).
 
 The kit gives ``fakeregfile_128x64`` as an abstract and a typical timing view
 only, with no layout. The block's GDS therefore holds the partitions' layout
 but leaves the four SRAMs empty, and sign-off's LVS and DRC took them as their
-LEF pins (top-signoff-4). The chip must supply the SRAM layout.
+LEF pins (signoff-run-1). The chip must supply the SRAM layout.
 
 The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias to
 the cells' pins and extracted no device. It traced the partitions to their
 pins without checking inside them, which the partition's own sign-off does.
 The DRC deck ran its 258 rules on 82 of the die's 408 windows, not on the
-whole die, and did not judge the 51,046 markers in the 17 rules that stock
-blocks break too (top-signoff-4).
+whole die, and did not judge the 51,222 markers in the 18 rules that stock
+blocks break too (signoff-run-1).
 
 
 Supply
@@ -165,13 +165,14 @@ split between the levels because their drops add:
      - Run
    * - ``frlt_top``, bump to the partitions' pins and the top's cells
      - 2.5%
-     - 1.49% (10.4 mV) on VDD, 1.63% (11.4 mV) on VSS, both at the
-       clock buffer of ``u_sram0`` (estimate, see below)
-     - top-signoff-4
+     - 1.64% (11.4 mV) on VDD at the clock buffer of ``u_sram0``, 1.64%
+       (11.5 mV) on VSS at the clock buffer of ``u_sram3`` (estimate, see
+       below)
+     - signoff-run-1
    * - ``frlt_lane``, its pins to its cells
      - 0.5%
-     - 0.38% (2.68 mV) on VDD, 0.39% (2.72 mV) on VSS
-     - lane-signoff-3
+     - 0.40% (2.78 mV) on VDD, 0.40% (2.78 mV) on VSS
+     - signoff-run-1
 
 The drop analysis assumed bumps 50 um apart on each rail in both directions,
 with a 16 um pad each. A VDD bump stands on the die's centre and the VSS bumps
@@ -179,14 +180,14 @@ are offset from the VDD bumps by 25 um in x and in y. Only bumps whose pad lies
 wholly inside the die were counted, which on the 332.640 um die gave 7 VDD
 bumps in one row and 12 VSS bumps in two rows. Each bump fed every M9 strap of
 its rail under its pad, at points every 1.6 um along the pad (240 points for
-VDD and 420 for VSS in top-signoff-4). The chip's bump map must match this
+VDD and 420 for VSS in signoff-run-1). The chip's bump map must match this
 pattern over each instance, or the drop must be analysed again with the real
 map. The chip's own drop up to the bumps comes on top of the 3%.
 
-Sign-off's power takes each partition at the 3.877 mW of its own run
-(lane-signoff-3), and its power and drop take the SRAMs at the 5 mW each that
+Sign-off's power takes each partition at the 3.936 mW of its own sign-off
+(signoff-run-1), and its power and drop take the SRAMs at the 5 mW each that
 the specification assumes, since their view states no power. The top's drop
-and its power of 73.71 mW on the bench workload at TT (top-signoff-4)
+and its power of 73.71 mW on the bench workload at TT (signoff-run-1)
 therefore rest on the SRAM figure and are estimates.
 
 
@@ -209,38 +210,38 @@ every crossing itself. Each clock must run while its reset is asserted.
    * - ``rclk0..3``
      - the lane's CDR in the PHY
      - 666.7 MHz at 24 Gb/s, lower at lower rates
-     - 181.3 to 200.7 ps at SS, through the partition (350 ps)
-     - 18.7 ps at SS (80 ps)
-     - top-route-6
+     - 181.5 to 200.8 ps at SS, through the partition (350 ps)
+     - 19.0 ps at SS (80 ps)
+     - signoff-run-1
    * - ``core_clk``
      - chip PLL
      - 1.125 GHz
-     - 374.6 to 476.1 ps at SS, mean 433.2 ps, partitions included (595 ps)
-     - 101.5 ps at SS (100 ps), missed by 1.5 ps
-     - top-route-6
+     - 389.7 to 474.5 ps at SS, mean 437.9 ps, partitions included (595 ps)
+     - 84.8 ps at SS (100 ps)
+     - signoff-run-1
    * - ``hclk``
      - AHB fabric
      - 250 MHz
-     - 94.3 to 97.8 ps at SS, mean 95.8 ps (none)
-     - 3.5 ps at SS (80 ps)
-     - top-route-6
+     - 92.2 to 96.0 ps at SS, mean 93.5 ps (none)
+     - 3.9 ps at SS (80 ps)
+     - signoff-run-1
    * - ``test_clk``
      - tester
      - 200 MHz
-     - 652.9 to 754.4 ps at SS, in shift (none)
-     - 101.5 ps at SS (none)
-     - top-route-6
+     - 666.4 to 752.8 ps at SS, in shift (none)
+     - 86.4 ps at SS (none)
+     - signoff-run-1
 
 These figures come from our clock-tree check of the routed top, which takes
 the late rising arrival from the clock's pin with the constraints' derates,
-the partitions' parasitics included. The ``core_clk`` skew runs from
-``u_write0/abort_seen`` to ``u_regs/g_config[64].stored[16]`` and misses its
-budget by 1.5 ps. The miss is open.
+the partitions' parasitics included. The check passes for every clock at SS,
+TT and FF. The ``core_clk`` skew runs from ``u_correct3/data_e2[7]`` to
+``u_regs/g_config[37].g_stored.stored[25]`` and leaves 15.2 ps of its
+budget.
 
 ``test_clk`` is used only with ``test_mode`` high, and then it drives every
 clock root through a multiplexer beside that root's pin. The same check gave
-the insertion and skew of the routed top at TT and FF below (top-route-6). The
-skew after global route was not read on top-route-6.
+the insertion and skew of the routed top at TT and FF below (signoff-run-1).
 
 .. list-table::
    :header-rows: 1
@@ -250,48 +251,61 @@ skew after global route was not read on top-route-6.
      - TT, insertion and skew
      - FF, insertion and skew
    * - ``rclk0..3``
-     - 134.5 to 149.4 ps, 14.4 ps
-     - 107.8 to 120.4 ps, 12.3 ps
+     - 134.7 to 149.6 ps, 14.7 ps
+     - 107.9 to 120.7 ps, 12.6 ps
    * - ``core_clk``
-     - 279.7 to 354.2 ps, mean 322.6 ps, 74.5 ps
-     - 225.9 to 287.5 ps, mean 260.4 ps, 61.6 ps
+     - 290.6 to 354.7 ps, mean 325.7 ps, 64.1 ps
+     - 234.5 to 292.0 ps, mean 262.5 ps, 57.5 ps
    * - ``hclk``
-     - 69.7 to 73.1 ps, 3.4 ps
-     - 55.8 to 59.2 ps, 3.4 ps
+     - 68.3 to 71.8 ps, 3.5 ps
+     - 54.6 to 58.2 ps, 3.6 ps
    * - ``test_clk``, in shift
-     - 492.9 to 567.4 ps, 74.5 ps
-     - 401.6 to 463.5 ps, 61.8 ps
+     - 502.6 to 570.5 ps, 68.0 ps
+     - 399.4 to 466.9 ps, 67.5 ps
 
 In shift the ``hclk`` registers are balanced against the core registers by
 about 428 ps of delay on the ``test_clk`` leg of the ``hclk`` multiplexer. The
 functional leg carries none of it. At the clock-tree stage, on placement
-parasitics, the balance moved the core registers from 429.1 to 0.8 ps after
-the ``hclk`` registers at SS, leaving 18.3 ps at FF (top-route-6). The
-functional ``hclk`` insertion is therefore short, with a mean of 95.8 ps at
+parasitics, the balance moved the core registers from 439.0 to 10.8 ps after
+the ``hclk`` registers at SS, leaving 24.3 ps at FF (signoff-run-1). The
+functional ``hclk`` insertion is therefore short, with a mean of 93.5 ps at
 SS. The AHB inputs' hold counts from the ``hclk`` registers, so the chip's
 ``hclk`` tree must allow for that mean insertion or give the AHB inputs hold
 delay. The block's timing views carry this insertion in their arcs.
 
 The partition's shift constraints assume that ``test_clk`` reaches each
-partition's ``rclk`` and ``core_clk`` pins within 30 ps of each other. The
-four-matcher top missed this by far, with the two pins about 160 ps apart at
-SS (top-route-3). The ten-matcher top gives ``test_clk`` a tree of its own
-from the west pin to the six multiplexers, with a balancing delay on each
-test leg. At the clock-tree stage, on placement parasitics, each partition's
-``rclk`` pin was within 4.5 ps of its ``core_clk`` pin at SS and within
-11.1 ps at FF, and the new tree's worst slew was 32.4 ps (top-route-6). The
-pin difference and the slew of this tree were not measured on the routed top.
-Our check of the routed top reports only the worst slew of the whole shift
-tree, which is the 69.2 ps at TT inside the ``core_clk`` tree given below.
+partition's ``rclk`` and ``core_clk`` pins within 85 ps of each other,
+counted as the late arrival at one pin less the early arrival at the other.
+The two pins are fed by two long paths that part at the ``test_clk`` root
+(the core trunk to the ``core_clk`` pin and the south leg to the ``rclk``
+pin). Timing applies the 5% derates to each path over its whole length, so
+the derates alone part the two pins by about 55 ps at SS even when their
+nominal arrivals match, and the rest of the 85 ps covers what the balance and
+the route leave. The specification derives the figure in its section Clock
+trees.
 
-Every register clock pin of the top saw at most 27.0 ps of slew at TT, against
-60 ps, in both modes (top-signoff-4). Our check of every pin of the tree found
-69.2 ps at TT against the same 60 ps at the input of
-``clkbuf_leaf_179_clk_regs``, a buffer inside the ``core_clk`` tree, so that
-check fails on the routed top (top-route-6). The miss is open.
+On the four-matcher top the two pins stood about 160 ps apart at SS
+(top-route-3). The ten-matcher top gives ``test_clk`` a tree of its own from
+the west pin to the six multiplexers, with a balancing delay on each test
+leg. At the clock-tree stage, on placement parasitics and with the leg
+buffers placed, each partition's ``rclk`` pin was within 8.9 ps of its
+``core_clk`` pin at SS and within 9.0 ps at FF. Late less early came to at
+most 80.8 ps at SS and 52.6 ps at FF, both on ``u_lane3``, and the new
+tree's worst slew was 32.4 ps (signoff-run-1). The pin difference was not
+read again on the routed top, but our flat timing of the routed top times
+the paths between the two trees on the real parasitics and passes shift hold
+(see Margins). Our clock-tree check of the routed top reports only the worst
+slew of the whole shift tree, which is the 50.4 ps at TT inside the
+``core_clk`` tree given below.
+
+Every register clock pin of the top saw at most 25.65 ps of slew at TT,
+against 60 ps, in both modes (signoff-run-1). Our check of every pin of the
+tree found at most 50.4 ps at TT against the same 60 ps, at the input of
+``clkbuf_leaf_82_clk_regs``, a buffer inside the ``core_clk`` tree. The same
+pin saw 53.4 ps at SS (signoff-run-1).
 
 The registers on the port paths stood within the spread below of their
-clock's mean arrival (top-signoff-4). The ``core_clk`` limit of 44.4 ps is 5%
+clock's mean arrival (signoff-run-1). The ``core_clk`` limit of 44.4 ps is 5%
 of the period.
 
 .. list-table::
@@ -306,21 +320,21 @@ of the period.
      - Limit
    * - ``core_clk``
      - 147
-     - 25.0 ps
-     - 17.1 ps
-     - 12.7 ps
+     - 30.3 ps
+     - 29.0 ps
+     - 28.9 ps
      - 44.4 ps
    * - ``hclk``
      - 86
-     - 1.8 ps
-     - 1.6 ps
-     - 1.6 ps
+     - 2.2 ps
+     - 2.1 ps
+     - 2.1 ps
      - 200 ps
    * - ``test_clk``, in shift
-     - 3,776
-     - 51.7 ps
-     - 37.8 ps
-     - 30.4 ps
+     - 3,774
+     - 41.5 ps
+     - 30.3 ps
+     - 31.7 ps
      - 250 ps
 
 
@@ -470,33 +484,33 @@ output, so a chain with an odd number of flops inverts from ``scan_in`` to
      - ``scan_in[4N]``, ``scan_out[4N]``
      - ``rclkN``
      - 807
-     - top-route-6
+     - signoff-run-1
    * - 4N + 1
      - ``scan_in[4N+1]``, ``scan_out[4N+1]``
      - ``core_clk``
      - 175
-     - top-route-6
+     - signoff-run-1
    * - 4N + 2, 4N + 3
      - ``scan_in[4N+2]`` and ``[4N+3]``, the same ``scan_out``
      - ``core_clk``
      - 168 each
-     - top-route-6
+     - signoff-run-1
    * - 16, 17, 18
      - ``scan_in[16]`` to ``[18]``, the same ``scan_out``
      - ``core_clk``
-     - 1,943, 1,946, 1,945
-     - top-route-6
+     - 1,943, 1,945, 1,946
+     - signoff-run-1
    * - 19
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
      - 88
-     - top-route-6
+     - signoff-run-1
 
 The longest chain sets a load at 1,946 shift cycles. Our own shift simulation
 flushed all 20 chains of the routed top in 2,202 cycles and compared every bit
-that came out (top-route-6). The chains are
-stitched by placement and can be traced in the hand-off netlist. Pattern
-generation is left to the chip's test flow.
+that came out (signoff-run-1). The chains are stitched by placement and can be
+traced in the hand-off netlist. Pattern generation is left to the chip's test
+flow.
 
 
 Views and the SRAM
@@ -516,11 +530,10 @@ The chip times the block through the views of ``frlt_top``. Those of
 ``frlt_lane`` are needed only to time the top flat from its netlist, which
 instantiates the partition as a macro.
 
-The partition gives SIGNOFF PASS with 28 checks (lane-signoff-3), and the
-top gives SIGNOFF PASS with 30 checks (top-signoff-4). The hand-off of both
-levels was made from top-route-6 and passed. Its views carry the stamp of the
-build checkout, which held the flow files of commit e3d52ac uncommitted on
-commit 01257a1.
+The partition gives SIGNOFF PASS with 28 checks, and the top gives SIGNOFF
+PASS with 30 checks (both signoff-run-1). The hand-off of both levels was made
+from signoff-run-1 and passed, and its views carry the stamp of commit
+78c5644.
 
 The SRAM has a typical timing view only. The top's slow and fast views time
 its arcs at typical, and the constraints give it a 10% derate either way. Every
@@ -549,75 +562,74 @@ Margins
      - FF
      - Run
    * - Top, setup, functional (sign-off)
-     - +6.4 ps, the worst
-     - +153.6 ps
-     - +225.9 ps
-     - top-signoff-4
+     - +6.18 ps, the worst
+     - +158.83 ps
+     - +231.20 ps
+     - signoff-run-1
    * - Top, setup, shift (sign-off)
-     - +1,846 ps
-     - +2,109 ps
-     - +2,257 ps
-     - top-signoff-4
+     - +1,806 ps
+     - +2,092 ps
+     - +2,250 ps
+     - signoff-run-1
    * - Top, hold, both modes (sign-off)
-     - +12.3 ps
-     - +12.0 ps
-     - +6.3 ps, the worst, on an SRAM address path (estimate)
-     - top-signoff-4
+     - +19.05 ps
+     - +14.70 ps
+     - +5.08 ps, the worst, on an SRAM write enable (estimate)
+     - signoff-run-1
    * - Top with partitions, flat, functional setup
-     - +6.4 ps
+     - +6.2 ps
      - not run
-     - +214.4 ps
-     - top-route-6
+     - +218.6 ps
+     - signoff-run-1
    * - Top with partitions, flat, functional hold
-     - +12.3 ps
+     - +19.0 ps
      - not run
-     - +6.3 ps
-     - top-route-6
+     - +5.1 ps, on an SRAM write enable (estimate)
+     - signoff-run-1
    * - Top with partitions, flat, shift hold
-     - +12.3 ps
+     - +19.0 ps
      - not run
-     - -14.6 ps on 54 endpoints (open)
-     - top-route-6
+     - +5.1 ps, on an SRAM write enable (estimate)
+     - signoff-run-1
    * - Trigger latency, read to pin, against 7,111.2 ps (estimate)
-     - 6,788.8 ps, 322.4 ps left
+     - 6,800.6 ps, 310.6 ps left
      - not run
-     - 6,551.7 ps, 559.5 ps left
-     - top-route-6
+     - 6,563.4 ps, 547.8 ps left
+     - signoff-run-1
    * - Partition, setup, functional
-     - +63.3 ps
-     - +179.6 ps
-     - +244.0 ps
-     - lane-signoff-3
+     - +58.7 ps
+     - +175.6 ps
+     - +241.0 ps
+     - signoff-run-1
    * - Partition, hold, functional
-     - +38.3 ps
-     - +21.5 ps
-     - +12.5 ps
-     - lane-signoff-3
+     - +38.7 ps
+     - +21.7 ps
+     - +12.8 ps
+     - signoff-run-1
    * - Partition, shift
-     - setup +2,233 ps, hold +38.3 ps
-     - setup +2,413 ps, hold +21.5 ps
-     - setup +2,510 ps, hold +12.5 ps
-     - lane-signoff-3
+     - setup +2,032 ps, hold +38.7 ps
+     - setup +2,263 ps, hold +21.7 ps
+     - setup +2,388 ps, hold +12.4 ps
+     - signoff-run-1
    * - Partition, Gray pointer bits, against 500 ps and 100 ps spread
-     - 206.5 ps, spread 23.7 ps
+     - 337.1 ps, spread 22.4 ps
      - not run
-     - 104.2 ps, spread 12.1 ps
-     - lane-signoff-3
+     - 167.0 ps, spread 11.4 ps
+     - signoff-run-1
 
 The trigger latency is 7 core cycles of 888.9 ps from the SRAM read edge plus
 the routed path from the ``core_clk`` pin to the worst trigger pin,
-``trig_code[1]``, which took 566.5 ps at SS and 329.4 ps at FF.
+``trig_code[5]``, which took 578.3 ps at SS and 341.1 ps at FF.
 
 Sign-off times the partitions inside the top by their views, so the flat
 figures come from our own flat timing of the top with the partitions'
-netlists and parasitics. It was run at SS and FF only. On top-route-6 it
-passes everywhere except shift hold at FF, which misses by 14.6 ps on
-54 endpoints, all inside the partitions. The worst is the D pin of
-``u_lane0/u_ebuf/u_wr_gray_sync/sync_stage1[2]``. The partition's own sign-off
-meets shift hold with the 30 ps pin skew stated, and at the clock-tree stage
-the pins stood within 11.1 ps of each other at FF, but the routed pin
-difference was not measured, so the cause of the miss has not been traced.
-The miss is open.
+netlists and parasitics. It was run at SS and FF only, and on signoff-run-1
+it passes in both modes at both corners. The paths between each partition's
+two trees, which see the ``rclk`` to ``core_clk`` pin skew in shift, now meet
+hold, because the partition's constraints state the 85 ps and its own shift
+hold repair covers it. The worst hold in either mode is the write enable of
+``u_sram2`` at FF, which rests on the SRAM's typical view and is an
+estimate.
 
 The other margins are those of the clock table (insertion and skew against
 their budgets) and of the drop table above.
@@ -628,7 +640,7 @@ Hand-off SDC
 
 The hand-off holds, for each level and each mode, an SDC written by OpenSTA's
 ``write_sdc`` from the final database, with the parasitics of one corner. All
-four files of the current hand-off were written at SS from top-route-6, and
+four files of the current hand-off were written at SS from signoff-run-1, and
 the file's head states its corner. The file needs no helper. The project's
 constraints count each port budget from a reference pin, the register clock
 pin nearest the clock's mean arrival, and the written file carries that pin's
@@ -652,7 +664,7 @@ budget, take the arrival from the file's head and undo the sum.
 
 A folded arrival is right at its own corner only, while the real arrival moves
 with the corner. On the routed top the mean ``core_clk`` arrival at the top's
-registers was 402.7 ps at SS and 243.0 ps at FF (top-signoff-4). A file
+registers was 406.7 ps at SS and 244.9 ps at FF (signoff-run-1). A file
 used at another corner therefore shifts every budget by that difference, so
 the block's Liberty views, not the SDC, are the chip's timing model at every
 corner.
@@ -673,9 +685,10 @@ unconstrained endpoint, and the worst setup and hold slack agree with
 the writing session within 0.5 ps.
 
 All four files passed the read-back, each with no unconstrained endpoint
-(top-route-6). The top's functional file reads back with one ``check_setup``
+(signoff-run-1). The top's functional file reads back with one ``check_setup``
 warning, that ``test_clk`` has no input delay, which is expected, since that
-pin only clocks the block in shift. The slack read back matched the writing session as below.
+pin only clocks the block in shift. The slack read back matched the writing
+session as below.
 
 .. list-table::
    :header-rows: 1
@@ -686,20 +699,20 @@ pin only clocks the block in shift. The slack read back matched the writing sess
      - Hold at SS
      - Read-back
    * - ``frlt_top``, functional
-     - +6.42 ps
-     - +12.32 ps
+     - +6.18 ps
+     - +19.05 ps
      - PASS
    * - ``frlt_top``, shift
-     - +1,846.16 ps
-     - +12.32 ps
+     - +1,806.19 ps
+     - +19.05 ps
      - PASS
    * - ``frlt_lane``, functional
-     - +63.31 ps
-     - +38.32 ps
+     - +58.66 ps
+     - +38.71 ps
      - PASS
    * - ``frlt_lane``, shift
-     - +2,232.96 ps
-     - +38.32 ps
+     - +2,031.66 ps
+     - +38.71 ps
      - PASS
 
 In shift mode the kit's SEQ Liberty as shipped lets no rising clock edge

@@ -291,10 +291,14 @@ leg. At the clock-tree stage, on placement parasitics and with the leg
 buffers placed, each partition's ``rclk`` pin was within 8.9 ps of its
 ``core_clk`` pin at SS and within 9.0 ps at FF. Late less early came to at
 most 80.8 ps at SS and 52.6 ps at FF, both on ``u_lane3``, and the new
-tree's worst slew was 32.4 ps (signoff-run-1). The pin difference was not
-read again on the routed top, but our flat timing of the routed top times
-the paths between the two trees on the real parasitics and passes shift hold
-(see Margins). Our clock-tree check of the routed top reports only the worst
+tree's worst slew was 32.4 ps (signoff-run-1). On the routed top, read with
+sign-off's extraction and one corner a session, routing had moved the nominal
+pin difference by up to 23 ps, and late less early came to 94.2 ps at SS
+(``u_lane3``, its ``rclk`` pin late) and 65.6 ps at FF. The stated 85 ps
+therefore does not bound the top at SS, and that item is open. No path fails
+from it: our flat timing of the routed top times the paths between the two
+trees on the real parasitics and passes shift hold with +19.0 ps at SS and
++5.1 ps at FF (see Margins). Our clock-tree check of the routed top reports only the worst
 slew of the whole shift tree, which is the 50.4 ps at TT inside the
 ``core_clk`` tree given below.
 
@@ -625,9 +629,11 @@ Sign-off times the partitions inside the top by their views, so the flat
 figures come from our own flat timing of the top with the partitions'
 netlists and parasitics. It was run at SS and FF only, and on signoff-run-1
 it passes in both modes at both corners. The paths between each partition's
-two trees, which see the ``rclk`` to ``core_clk`` pin skew in shift, now meet
-hold, because the partition's constraints state the 85 ps and its own shift
-hold repair covers it. The worst hold in either mode is the write enable of
+two trees, which see the ``rclk`` to ``core_clk`` pin skew in shift, meet
+hold. At FF, the corner that binds them, the top delivers at most 65.6 ps
+against the 85 ps that the partition's repair covers. At SS it delivers up to
+94.2 ps, more than stated, but the partition's paths there have more delay
+than the FF-bound repair needed. The worst hold in either mode is the write enable of
 ``u_sram2`` at FF, which rests on the SRAM's typical view and is an
 estimate.
 

@@ -12,53 +12,57 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 *The ten-matcher top as routed (332.6 x 111.0 um, core 330.5 x 108.8 um): the four partitions on the south edge, the
 PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them,
-spread over the band at a placement density of 0.28. Power straps are hidden. Run top-route-6, final database after
-the ECO stage, flow files of commit e3d52ac.*
+spread over the band at a placement density of 0.28. Power straps are hidden. Run signoff-run-1, final database after
+the ECO stage, flow files of commit c40b61e.*
 
-**Both levels give SIGNOFF PASS, but the design is not signed off, and release 1.0 is not made.** Two of the project's
-own checks still fail on the routed top, and `make signoff` has not run from an empty build folder in one go. The RTL
-has ten matchers, the count that brings the block nearest its required size, and RTL freeze is declared again at
-commit 8ac21ba, which sets it. The partition is signed off at this RTL (lane-signoff-3, 28 checks). The ten-matcher top
-was routed again as top-route-6 with the shared logic spread over the whole north band: its detailed route ended clean
-and, after the ECO stage, `signoff run signoff/frlt_top.toml` gave SIGNOFF PASS with 30 checks (top-signoff-4; setup +6.42 ps at SS,
-hold +6.30 ps at FF). The open items, each in `signoff/pending` with its figure and cause, are the own clock-tree check
-(core_clk skew 101.5 ps at SS against 100, and 69.2 ps of slew at TT on one leaf buffer's input against 60), flat
-timing in shift (hold -14.6 ps at FF on 54 endpoints inside the partitions) and the clean `make signoff`. The run
-record is runs/top-route-6.rst.
+**Release 1.0.** Its figures come from signoff-run-1, built by `make signoff` with the flow files of commit c40b61e
+(checks at 78c5644), and the release runs at commit f43e075. Both levels give SIGNOFF PASS (partition 28 checks, top 30),
+and so do the release runs (`signoff run signoff/NAME.toml --release` at each level, the record check compared with
+runs/signoff.csv). Every own check passes on the routed layouts: the clock trees at every corner and mode, flat timing of
+the top with its four partitions in both modes at SS and FF, the trigger latency, the Gray pointers, scan shift, the
+SLVT share, the floorplan and channels, and the hand-off of both levels. Two items stay open in `signoff/pending`. The routed top delivers test_clk to a partition's two clock pins up to 94.2 ps
+apart at SS (late against early, with derates) against the 85 ps that the partition's shift constraints state, although
+flat timing of the real paths passes. And `make signoff` did not run from an empty build folder in one go. It stopped twice in the top's global-route stage and
+once on a 0.1 ps hold miss, and the ECO stage and one check were made again after fixes to their scripts, each time in
+the same build folder with the earlier stages reused by content key. The design is therefore not signed off,
+which needs one such run to pass every step in one go with nothing pending. The RTL has ten matchers and RTL freeze stands at commit 8ac21ba. The run record is
+runs/signoff-run-1.rst.
 
 ## Targets and measured results
 
-Partition figures are from lane-signoff-3 (the layout of lane-route-3, built at commit e384c9d; sign-off and own checks
-at commit 40b225a). Top figures are from top-route-6: its final database after the ECO stage, the top's sign-off run on
-it and `make -k signoff` with the flow files of commit e3d52ac, except where a row names another run.
+All figures are from signoff-run-1 (flow files of commit c40b61e), the sign-off runs and own checks of its
+`make signoff` and the release runs at commit f43e075, except where a row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-signoff-3, 40b225a (layout of e384c9d) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-4 on top-route-6, e3d52ac | met |
-| Partition outline | at most 3,320 um2 | 3,302.5 um2 | lane-signoff-3 | met |
-| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | top-route-6 | stated |
-| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +63.3 ps, +12.5 ps | lane-signoff-3 | met |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +6.42 ps (func, SS), +6.30 ps (FF; its worst path ends at an SRAM, an estimate) | top-route-6, e3d52ac | met |
-| Flat timing, top with four partitions (own script) | no negative slack | every group passes except shift hold at FF, -14.6 ps on 54 endpoints inside the partitions | top-route-6, e3d52ac | open |
-| Partition pin skew in shift | stated and met | 30 ps stated; not met on the routed top, where test_clk reaches the rclk pins first (the flat shift hold miss above) | lane-signoff-3; top-route-6 | open |
-| core_clk port-register skew (sign-off) | 44.4 ps | 25.0 ps at SS | top-route-6 | met |
-| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 476.1 ps, 101.5 ps at SS | top-route-6 | open (skew) |
-| Clock-tree slew, top (own script, every tree pin) | 60 ps | 69.2 ps at TT at one leaf buffer's input; register clock pins 27.0 ps at TT (sign-off) | top-route-6 | open |
-| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 566.5 ps = 6,788.8 ps (SS); 6,551.7 ps (FF) | top-route-6 | met |
-| Static IR drop, top | 2.5% | 1.49% VDD, 1.63% VSS (estimate, SRAMs at 5 mW each) | top-route-6 | met |
-| Static IR drop, partition | 0.5% | 0.38% VDD, 0.39% VSS | lane-signoff-3 | met |
-| rclk insertion, skew in the partition | 350 ps, 80 ps | 179.4 ps, 18.7 ps (SS) | lane-signoff-3 | met |
-| Clock-tree slew, partition (every corner and mode) | 60 ps | 41.8 ps (SS) | lane-signoff-3 | met |
-| Gray pointer bits | 500 ps, 100 ps spread | 206.5 ps, 23.7 ps (SS); 104.2 ps, 12.1 ps (FF) | lane-signoff-3 | met |
-| SLVT share | at most 25% a level | 18.8% partition; 14.4% top | lane-signoff-3, top-route-6 | met |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the final partition; 20 of 20 on the routed top | lane-signoff-3, top-route-6 | met |
-| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | lane-signoff-3 bench | met |
-| Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | lane-route-3, top-route-6 | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-1 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-run-1 | met |
+| Release runs (`--release`) | SIGNOFF PASS at each level | SIGNOFF PASS, partition 28 checks, top 30 | f43e075 on signoff-run-1 | met |
+| `make signoff` from an empty folder in one go | every step passes | all 15 steps pass, but not in one go (see above) | signoff-run-1 | open |
+| Partition outline | at most 3,320 um2 | 3,302.5 um2 | signoff-run-1 | met |
+| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | signoff-run-1 | stated |
+| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +58.7 ps, +12.4 ps | signoff-run-1 | met |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +6.18 ps (func, SS), +5.08 ps (FF; its worst path ends at an SRAM, an estimate) | signoff-run-1 | met |
+| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +6.2 ps (SS), shift hold +5.1 ps (FF) | signoff-run-1 | met |
+| Partition pin skew in shift | stated and met | 85 ps stated (late against early, with derates); the routed top delivers up to 94.2 ps at SS and 65.6 ps at FF; flat shift timing passes (+19.0 ps SS, +5.1 ps FF) | signoff-run-1 | open (SS) |
+| core_clk port-register skew (sign-off) | 44.4 ps | 30.3 ps at SS (0 of 147 over) | signoff-run-1 | met |
+| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 474.5 ps, 84.8 ps at SS | signoff-run-1 | met |
+| Clock-tree slew, top (own script, every tree pin) | 60 ps | 50.4 ps at TT | signoff-run-1 | met |
+| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 578.3 ps = 6,800.6 ps (SS); 6,563.4 ps (FF) | signoff-run-1 | met |
+| Static IR drop, top | 2.5% | 1.64% (estimate, SRAMs at 5 mW each) | signoff-run-1 | met |
+| Static IR drop, partition | 0.5% | 0.40% | signoff-run-1 | met |
+| rclk insertion, skew in the partition | 350 ps, 80 ps | 179.9 ps, 19.0 ps (SS) | signoff-run-1 | met |
+| Clock-tree slew, partition (every corner and mode) | 60 ps | 41.9 ps (SS) | signoff-run-1 | met |
+| Gray pointer bits | 500 ps, 100 ps spread | 337.1 ps, 22.4 ps (SS); 167.0 ps, 11.4 ps (FF) | signoff-run-1 | met |
+| SLVT share | at most 25% a level | 17.9% partition; 14.7% top | signoff-run-1 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-1 | met |
+| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | signoff-run-1 | met |
+| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-1 bench | met |
+| Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | floorplans of signoff-run-1 | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
-the SRAMs' 5 mW each in the power (73.7 mW) and the drop. At ten matchers the partition holds 13,828 placed cells and
-the top 34,272 of its own at the final stage, so the placed total is about 89,600 against the 111,000 that the
+the SRAMs' 5 mW each in the power (73.7 mW) and the drop. At ten matchers the partition holds 14,471 placed cells and
+the top 33,662 of its own at the final stage, so the placed total is about 91,500 against the 111,000 that the
 requirements estimate (see the specification, section Size and matcher count). No logic was added to reach a size.
 
 ## Weaknesses
@@ -87,8 +91,8 @@ mutant results):
 * The stock ASAP7 ICG Liberty disables the clock gate's rising arc when `scan_en` holds SE high, so an STA that reads the
   kit's file leaves every register behind a gate untimed in shift. The project's own scripts read a run-time copy
   without that condition, and the hand-off says which line to drop.
-* The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF is thin (+6.3 ps on
-  top-route-6, on a path into an SRAM, so an estimate).
+* The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF is thin (+5.08 ps on
+  signoff-run-1, on a path into an SRAM, so an estimate).
 
 ## Building and testing
 
@@ -120,7 +124,7 @@ port registers more than 38 ps from the mean arrival, and then mends the last se
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into
 `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the SDC of both modes written from
 the final database and read back in a fresh OpenSTA session, the Gray pointer and trigger latency reports, and a
-MANIFEST). It takes about five hours on 6 threads. `make -k signoff` runs every step and ends by naming each step that
+MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 2.5 hours to its views (1 h 25 min of it in detailed routing), and the sign-off steps about an hour in series (signoff-run-1). `make -k signoff` runs every step and ends by naming each step that
 did not pass. Only SIGNOFF PASS counts as passed. Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a
 flow target builds for real; only `make -n signoff` is guarded.
 

@@ -1003,7 +1003,10 @@ in the late tail get a faster twin and those that drive only registers in the
 early tail a slower one, one step a round. The twins share a footprint, so no
 wire moves. The late tail is the register file behind its gated branches,
 which the tree builder balances only coarsely. On top-route-6 57 cells took
-the skew from 101.5 to 83.4 ps at SS on sign-off's extraction.
+the skew from 101.5 to 83.4 ps at SS on sign-off's extraction. On the
+release build (signoff-run-1) the tree stage placed 3 far-load repeaters, the
+ECO stage swapped 51 cells, and our check of the routed top read 84.8 ps of
+core_clk skew at SS and 50.4 ps of slew at TT at worst.
 
 ``hclk`` drives only ``frlt_ahb`` and the slave's side of the synchronizers,
 from the west edge. Its own tree is short (about 95 ps at SS).

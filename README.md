@@ -15,7 +15,7 @@ PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pair
 spread over the band at a placement density of 0.28. Power straps are hidden. Run signoff-run-1, final database after
 the ECO stage, flow files of commit c40b61e.*
 
-**Release 1.0.** Its figures come from signoff-run-1, built by `make signoff` with the flow files of commit c40b61e
+**Release 1.0 (tag v1.0).** Its figures come from signoff-run-1, built by `make signoff` with the flow files of commit c40b61e
 (checks at 78c5644), and the release runs at commit f43e075. Both levels give SIGNOFF PASS (partition 28 checks, top 30),
 and so do the release runs (`signoff run signoff/NAME.toml --release` at each level, the record check compared with
 runs/signoff.csv). Every own check passes on the routed layouts: the clock trees at every corner and mode, flat timing of

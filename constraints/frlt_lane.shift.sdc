@@ -9,10 +9,10 @@ create_clock -name test_clk -period 5000 [get_ports core_clk]
 create_clock -name test_rclk -period 5000 [get_ports rclk]
 set_clock_uncertainty -setup 150 [get_clocks {test_clk test_rclk}]
 set_clock_uncertainty -hold 8 [get_clocks {test_clk test_rclk}]
-# The top delivers test_clk to rclk and core_clk within 85 ps of each other at every corner, late
+# The top delivers test_clk to rclk and core_clk within 110 ps of each other at every corner, late
 # arrival at one pin against early arrival at the other with the 5% derates (specification, section
-# Clocking), so paths between the two pins' trees carry that skew on top of their own uncertainty.
-set pin_skew 85
+# Clock trees), so paths between the two pins' trees carry that skew on top of their own uncertainty.
+set pin_skew 110
 foreach {launch capture} {test_clk test_rclk test_rclk test_clk} {
     set_clock_uncertainty -setup [expr {150 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
     set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]

@@ -6,7 +6,7 @@
 # own, and each mux's test leg gets the delay that lines its registers up with
 # the core tree. The functional legs of the muxes are left alone.
 #
-# Two balances hold in shift. Each partition's rclk pin must be within 85 ps of
+# Two balances hold in shift. Each partition's rclk pin must be within 110 ps of
 # its core_clk pin, late against early with the derates (the partition's shift
 # constraints state that skew), and
 # the hclk registers within 15 ps of the core registers' mean at SS.
@@ -351,7 +351,7 @@ estimate_parasitics -placement
 report_pins "placed"
 tree_slew "placed"
 
-# The figure that the partition's shift constraints state (85 ps): the late
+# The figure that the partition's shift constraints state (110 ps): the late
 # arrival at one pin less the early arrival at the other, with the derates,
 # at each corner, both ways
 proc pin_time { pin corner side } {

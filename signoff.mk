@@ -19,8 +19,8 @@ corner_options = $(foreach corner,$(3),$(1) $(corner)=$(2)/$(corner).spef)
 TOP_NETLIST ?= $(TOP_BUILD)/final.v
 
 LANE_CHECKS := check-gray-lane check-clock-tree-lane check-scan-shift-lane check-vt-share-lane
-TOP_CHECKS := check-clock-tree-top check-flat-timing-top check-latency-top check-scan-shift-top \
-	check-vt-share-top check-channels-top check-final-floorplan-top
+TOP_CHECKS := check-clock-tree-top check-flat-timing-top check-pin-skew-top check-latency-top \
+	check-scan-shift-top check-vt-share-top check-channels-top check-final-floorplan-top
 SIGNOFF_STEPS := signoff-lane signoff-top $(LANE_CHECKS) $(TOP_CHECKS) handoff-lane handoff-top
 SIGNOFF_STATUS = $(CHECKS_OUT)/status
 
@@ -160,6 +160,20 @@ check-flat-timing-top:
 		$(call corner_options,-top_spef,$(TOP_PARASITICS),SS FF) \
 		$(call corner_options,-lane_spef,$(LANE_PARASITICS),SS FF) \
 		-corners "SS FF" -modes "func shift" -out $(TOP_CHECKS_OUT)/flat_timing 2>&1 | tee -a $(STEP_LOG)
+	$(end_step)
+
+# The partitions' shift constraints state the skew between their two clock pins (set pin_skew).
+# The check was seen to fail on the signoff-run-1 top with -limit 85, the figure stated then
+# (94.2 ps at SS on u_lane3).
+check-pin-skew-top: STEP_LOG = $(TOP_CHECKS_OUT)/pin_skew.log
+check-pin-skew-top: STEP_INPUTS = $(TOP_NETLIST) $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef \
+	$(LANE_ABSTRACT)/frlt_lane_slow.lib $(LANE_ABSTRACT)/frlt_lane_fast.lib
+check-pin-skew-top:
+	$(begin_step)
+	tclsh scripts/pin_skew.tcl -top_netlist $(TOP_NETLIST) \
+		-lane_lib SS=$(LANE_ABSTRACT)/frlt_lane_slow.lib -lane_lib FF=$(LANE_ABSTRACT)/frlt_lane_fast.lib \
+		-top_spef SS=$(TOP_PARASITICS)/SS.spef -top_spef FF=$(TOP_PARASITICS)/FF.spef \
+		-out $(TOP_CHECKS_OUT)/pin_skew 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)
 
 # The report goes to the hand-off.

@@ -40,6 +40,11 @@ and are not kept.
    * - ``scripts/flat_timing.tcl``
      - partition SPEF with every capacitance multiplied by 20
      - fails; the same inputs with the real SPEF pass
+   * - ``scripts/pin_skew.tcl``
+     - ``-limit 85`` (the figure stated before) on the signoff-run-1 top
+       with its sign-off parasitics; a missing SPEF
+     - exit 1, three partitions over 85 ps at SS (94.2 ps on ``u_lane3``);
+       "cannot read parasitics", exit 1
    * - ``scripts/channels.py``
      - ``--max-um 3`` on the placed top
      - fails on the 3.888 um channels

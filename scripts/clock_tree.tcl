@@ -41,12 +41,7 @@ proc measure_corner {} {
 
     # Libraries
     source [file join $root scripts seq_liberty.tcl]
-    foreach vt {L R SL} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
-        }
-        read_liberty [seq_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
-    }
+    read_kit_liberty $platform $corner
     if {$top eq "frlt_top"} {
         read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
     }

@@ -50,3 +50,14 @@ proc seq_liberty {library {folder ""}} {
     file rename -force $partial $copy
     return $copy
 }
+
+# The kit's standard-cell Liberty of one corner (SS, TT or FF) in all three Vt flavors, with the
+# SEQ libraries as run-time copies
+proc read_kit_liberty {platform corner} {
+    foreach vt {L R SL} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+        }
+        read_liberty [seq_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+    }
+}

@@ -619,7 +619,7 @@ a ``frlt_clock_mux`` placed beside its pin (``u_rclk_mux0`` to ``u_rclk_mux3``,
 ``u_core_mux``, ``u_hclk_mux``). The partition then sees ``test_clk`` on both
 its clock ports. Its shift constraints give each port a clock of its own with
 the same waveform (``test_clk`` on ``core_clk``, ``test_rclk`` on ``rclk``), so
-that the skew that the top guarantees between the two pins, 85 ps, can be
+that the skew that the top guarantees between the two pins, 110 ps, can be
 stated as inter-clock uncertainty (see `Clock trees`_). Lower
 line rates only slow ``rclk``, so the functional mode is constrained at the
 full rate.
@@ -1039,31 +1039,32 @@ carries its 5% derate over its whole length. The pin-to-pin figure that the
 partition must absorb is therefore the late arrival at one pin less the early
 arrival at the other:
 
-* the derates alone give 5% of the sum of the two paths, about
-  0.05 x (540 + 550) = 55 ps at SS and 0.05 x (315 + 340) = 33 ps at FF;
-* the nominal residue adds what the balance and routing leave: on top-route-6
-  the ``rclk`` pin came -14.0 to +1.0 ps from the ``core_clk`` pin at SS and
-  -23.1 to +5.2 ps at FF after routing, against -5.5 to +1.2 and -14.0 to +2.1
-  in the placement estimate, since the leg's buffer chain speeds up more at FF
-  than the wire-heavy core trunk;
-* measured together on top-route-6 (its sign-off extraction, one corner a
-  session), late less early came to 75.2 ps at SS and 59.0 ps at FF, in the
-  worse direction of the worst partition.
+* the derates alone give 5% of the sum of the two paths. On the release
+  build (signoff-run-1) each path took about 550 to 575 ps at SS and 325 to
+  360 ps at FF, so the derates give about 0.05 x (555 + 570) = 56 ps at SS
+  and 0.05 x (330 + 350) = 34 ps at FF;
+* the balance stops once the pins are within 8 ps at SS in the placement
+  estimate, and it ended within 9 ps at both corners;
+* routing then moves the nominal difference, since the core trunk is mostly
+  wire and the ``rclk`` leg mostly buffers. On signoff-run-1 it moved by up
+  to 23 ps, in either direction from one partition to the next.
 
-The partition's shift constraints state 85 ps, the measured 75.2 ps with
-10 ps for a different route. That margin was not enough on the release build
-(signoff-run-1), where routing moved the nominal pin difference by up to 23 ps
-and late less early came to 94.2 ps at SS and 65.6 ps at FF. Flat timing of
-that top still passes shift hold (+19.0 ps at SS, +5.1 ps at FF), since at SS
-the partition's paths have more delay than its FF-bound hold repair needs, but
-the stated figure does not bound the top at SS and stays an open item. The
+Late less early therefore came to at most 80.8 ps in the placement estimate
+and to 94.2 ps on the routed top (``u_lane3``, its ``rclk`` pin late) at SS,
+and to 65.6 ps at FF. The partition's shift constraints state 110 ps, which is
+the 56 ps of derate, 9 ps of residue and 23 ps of routing with 22 ps left for
+a different route. An earlier figure of 85 ps (75.2 ps measured on an earlier
+top with 10 ps of margin) was exceeded at SS on signoff-run-1, although flat
+timing of that top still passed shift hold. Our own check of the routed top
+(``scripts/pin_skew.tcl``) measures the figure at each partition's two pins
+at SS and FF against the one in the partition's shift constraints. The
 figure is stated as inter-clock uncertainty on top of the 8 ps
 hold uncertainty, and the partition's own shift hold repair and sign-off
 cover it. The repair leaves ``scan_en`` free, because with the kit's Liberty OpenSTA
 passes no clock edge through a clock gate whose test enable is held at 1. With the enable
 held, the elastic buffer's entries and output stage sat behind gates and went
 unrepaired, and sign-off, which times them, missed shift hold by 33.6 ps at
-FF on 161 endpoints once the skew was 85 ps. Our own scripts read
+FF on 161 endpoints with a stated skew of 85 ps. Our own scripts read
 run-time copies of the kit's SEQ Liberty without that condition, so flat
 timing holds ``scan_en`` and still times those registers. An earlier figure of 30 ps counted the nominal residue only, and
 flat timing then missed shift hold by 14.6 ps at FF inside the partitions on

@@ -1242,7 +1242,10 @@ modules and 19 of 20 in control logic (bars 26 and 14), with one set aside
 and one proved equivalent. The partition's own run, on the same bench,
 catches 30 of 30 and 20 of 20, with one more proved equivalent. The three
 mutants that survive at the top are the first three weaknesses below, and
-none of them can be told apart at the ports.
+none of them can be told apart at the top's ports. The bench can't look
+further in, because the sign-off design check refuses any reference into the
+design, and the mutant check simulates a flattened netlist in which the
+partitions' ports no longer exist.
 
 Weaknesses
 ----------
@@ -1264,8 +1267,11 @@ Weaknesses
        run's overrun, with the core clock at 20 ns, has five cuts behind one
        record, three of them waiting. The wrong tags then name blocks that the
        top has already discarded on their abort entries, so no port changes.
-     - Nothing. Only the partition's ``fix_tag`` output shows it, and the
-       bench stays at the ports. The overrun checks how many of the waiting
+     - Nothing in sign-off. Only the partition's ``fix_tag`` output shows
+       it. A bench check of each partition's records in block order, tried
+       on a copy of the bench, caught the mutant once the overrun ran on the
+       mutated lane, but the sign-off design check refuses such a reference
+       into the design. The overrun checks how many of the waiting
        records arrive, and the cuts just after a codeword in the lock run check
        the single waiting record at the ports.
    * - A read side of the elastic buffer that ignores the core reset is not
@@ -1281,6 +1287,9 @@ Weaknesses
        only on a stale word 0.
      - Nothing at the ports. Inside the reset the stale reads show only on the
        partition's ``dec_valid``, while the top's flops are still in reset.
+       A bench check that ``dec_valid`` stays low from the eighth core cycle
+       of a core reset, tried on a copy of the bench, caught the mutant in
+       the resets run, but sign-off refuses it for the same reason.
        The resets run's clean restart after every core reset catches a write
        side that misses the reset (1 to 3 failed records), and it would catch
        a stale word 0 that reached the top.

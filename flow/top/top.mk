@@ -60,7 +60,7 @@ TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
 TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl flow/top/grt_hook.tcl
-TOP_ECO_INPUTS := flow/top/eco.tcl
+TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_shift.tcl constraints/frlt_top.shift.sdc
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 
 TOP_SYNTH_KEY := $(call content_key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
@@ -185,6 +185,8 @@ $(TOP_STAMPS)/eco.$(TOP_ECO_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	$(call top_clear_from,9)
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) run \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/eco_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" $(TOP_LATE) do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)" \
 		ADDITIONAL_GDS="$(LANE_GDS)" GDS_ALLOW_EMPTY="fakeregfile_128x64" do-gds

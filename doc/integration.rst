@@ -21,10 +21,12 @@ the block ties the two instances together. They may share ``core_clk``,
 instance from ``STATUS[19:16]`` (10).
 
 Figures below name the run that produced them, as listed in the project's run
-table. Both levels were built and signed off together in signoff-run-1. The
-partition's layout there carries more shift hold buffers than before, and the
-top, with 10 matchers and its own test clock tree, was rebuilt from synthesis
-on that partition. A figure of the last top with 4 matchers (top-route-3) is
+table. Both levels were built and signed off together in signoff-run-1, and
+again from an empty folder in signoff-run-2, whose partition states 110 ps of
+pin skew in shift and carries more shift hold buffers. Figures not yet brought
+to signoff-run-2 keep signoff-run-1's name, and the README gives the
+signoff-run-2 figure of every target. The top, with 10 matchers and its own
+test clock tree, was rebuilt from synthesis on each partition. A figure of the last top with 4 matchers (top-route-3) is
 kept only where it explains a design choice, and it is labelled with its run.
 
 
@@ -274,13 +276,13 @@ SS. The AHB inputs' hold counts from the ``hclk`` registers, so the chip's
 delay. The block's timing views carry this insertion in their arcs.
 
 The partition's shift constraints assume that ``test_clk`` reaches each
-partition's ``rclk`` and ``core_clk`` pins within 85 ps of each other,
+partition's ``rclk`` and ``core_clk`` pins within 110 ps of each other,
 counted as the late arrival at one pin less the early arrival at the other.
 The two pins are fed by two long paths that part at the ``test_clk`` root
 (the core trunk to the ``core_clk`` pin and the south leg to the ``rclk``
 pin). Timing applies the 5% derates to each path over its whole length, so
 the derates alone part the two pins by about 55 ps at SS even when their
-nominal arrivals match, and the rest of the 85 ps covers what the balance and
+nominal arrivals match, and the rest of the 110 ps covers what the balance and
 the route leave. The specification derives the figure in its section Clock
 trees.
 
@@ -294,11 +296,11 @@ most 80.8 ps at SS and 52.6 ps at FF, both on ``u_lane3``, and the new
 tree's worst slew was 32.4 ps (signoff-run-1). On the routed top, read with
 sign-off's extraction and one corner a session, routing had moved the nominal
 pin difference by up to 23 ps, and late less early came to 94.2 ps at SS
-(``u_lane3``, its ``rclk`` pin late) and 65.6 ps at FF. The stated 85 ps
-therefore does not bound the top at SS, and that item is open. No path fails
-from it: our flat timing of the routed top times the paths between the two
-trees on the real parasitics and passes shift hold with +19.0 ps at SS and
-+5.1 ps at FF (see Margins). Our clock-tree check of the routed top reports only the worst
+(``u_lane3``, its ``rclk`` pin late) and 65.6 ps at FF, over the 85 ps
+stated then, although flat timing still passed shift hold. The partition now
+states 110 ps. On signoff-run-2 our pin-skew check of the routed top read at
+most 79.2 ps at SS (``u_lane0``) and 61.6 ps at FF, and flat timing passes
+shift hold with +5.0 ps at FF, on an AHB-to-core path (see Margins). Our clock-tree check of the routed top reports only the worst
 slew of the whole shift tree, which is the 50.4 ps at TT inside the
 ``core_clk`` tree given below.
 
@@ -627,15 +629,15 @@ the routed path from the ``core_clk`` pin to the worst trigger pin,
 
 Sign-off times the partitions inside the top by their views, so the flat
 figures come from our own flat timing of the top with the partitions'
-netlists and parasitics. It was run at SS and FF only, and on signoff-run-1
-it passes in both modes at both corners. The paths between each partition's
-two trees, which see the ``rclk`` to ``core_clk`` pin skew in shift, meet
-hold. At FF, the corner that binds them, the top delivers at most 65.6 ps
-against the 85 ps that the partition's repair covers. At SS it delivers up to
-94.2 ps, more than stated, but the partition's paths there have more delay
-than the FF-bound repair needed. The worst hold in either mode is the write enable of
-``u_sram2`` at FF, which rests on the SRAM's typical view and is an
-estimate.
+netlists and parasitics. It was run at SS and FF only, and on signoff-run-2
+it passes in both modes at both corners (worst func setup +9.5 ps at SS,
+worst shift hold +5.0 ps at FF). The paths between each partition's two
+trees, which see the ``rclk`` to ``core_clk`` pin skew in shift, meet hold.
+The top delivers at most 79.2 ps at SS and 61.6 ps at FF against the 110 ps
+that the partition's repair covers. The worst hold in shift is an AHB-to-core
+path at FF, which the ECO stage's shift pass holds at its 5 ps margin. On
+signoff-run-1 the worst hold was the write enable of ``u_sram2`` at FF,
+which rests on the SRAM's typical view and is an estimate.
 
 The other margins are those of the clock table (insertion and skew against
 their budgets) and of the drop table above.

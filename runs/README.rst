@@ -230,3 +230,13 @@ the cause and the fix of each.
      - 0
      - 8,921, 1,003, 469, 9, 0 after passes 0 to 4
      - 1,790.9 partition, 5,045.4 top (cell area)
+   * - signoff-run-2
+     - cef680f, then 1d6e963 from the top's ECO stage (see its record), 14 threads
+     - frlt_lane and frlt_top
+     - make signoff from an empty folder, stopped at the top's sign-off step (shift hold -1.45 at FF); all 16 steps passed after the ECO stage's shift pass
+     - sign-off: +37.2 partition, +9.46 top (func SS)
+     - 0
+     - sign-off: +13.6 partition, +5.01 top (shift FF)
+     - 0
+     - 9,559, 892, 415, 2, 0 after passes 0 to 4
+     - 1,817.1 partition, 5,116.9 top (cell area)

@@ -16,16 +16,16 @@ frlt_lane,timed_endpoints,5478
 frlt_lane,wire_length_um,51464.5
 frlt_top,bench_line_gbps,96
 frlt_top,bench_payload_gbps,93
-frlt_top,cell_area_um2,5100.65
+frlt_top,cell_area_um2,5116.85
 frlt_top,core_area_um2,35959.5
 frlt_top,die_area_um2,36913.1
 frlt_top,excepted_endpoints,176
 frlt_top,exceptions,20
-frlt_top,hold_slack_ns,0.006301
+frlt_top,hold_slack_ns,0.005008
 frlt_top,max_delays_ns,9.0778
 frlt_top,period_ns,0.8889
-frlt_top,power_mw,73.7107
-frlt_top,setup_slack_ns,0.00642
+frlt_top,power_mw,74.2447
+frlt_top,setup_slack_ns,0.009457
 frlt_top,synth_cells,21241
-frlt_top,timed_endpoints,26200
-frlt_top,wire_length_um,368109
+frlt_top,timed_endpoints,26196
+frlt_top,wire_length_um,370371

@@ -23,9 +23,11 @@ instance from ``STATUS[19:16]`` (10).
 Figures below name the run that produced them, as listed in the project's run
 table. Both levels were built and signed off together in signoff-run-1, and
 again from an empty folder in signoff-run-2, whose partition states 110 ps of
-pin skew in shift and carries more shift hold buffers. Figures not yet brought
+pin skew in shift and carries more shift hold buffers. signoff-run-3 built the
+same inputs from an empty folder in one go and gave the same figures as
+signoff-run-2, which these notes keep its name for. Figures not yet brought
 to signoff-run-2 keep signoff-run-1's name, and the README gives the
-signoff-run-2 figure of every target. The top, with 10 matchers and its own
+signoff-run-3 figure of every target. The top, with 10 matchers and its own
 test clock tree, was rebuilt from synthesis on each partition. A figure of the last top with 4 matchers (top-route-3) is
 kept only where it explains a design choice, and it is labelled with its run.
 

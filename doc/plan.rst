@@ -1099,8 +1099,13 @@ chains invert, and the scan shift simulation accounts for it. The RTL declares
 the scan ports and drives ``scan_out`` low, so that the RTL and the abstract
 agree.
 
-Shift runs at 200 MHz with ``test_mode`` and ``scan_en`` high. The chain
-lengths follow from the flop counts at the first synthesis and are pending.
+Shift runs at 200 MHz with ``test_mode`` and ``scan_en`` high. On
+signoff-run-3 the partition has four chains of 807, 175, 168 and 168 scan
+flops (the 807 registers of the ``rclk`` tree in the first, the 511 of the
+``core_clk`` tree in the other three), and the top's own logic four chains of
+1,943, 1,946, 1,945 and 88. Each partition's chains reach the top's scan ports
+on their own, so the top has 20 chains, and the longest sets the shift: the
+scan shift check flushes them in 2,202 cycles.
 
 
 Size and matcher count

@@ -240,3 +240,13 @@ the cause and the fix of each.
      - 0
      - 9,559, 892, 415, 2, 0 after passes 0 to 4
      - 1,817.1 partition, 5,116.9 top (cell area)
+   * - signoff-run-3
+     - 6bad800, 14 threads; release runs at 7321151
+     - frlt_lane and frlt_top
+     - make signoff from an empty folder in one go, all 16 steps passed (2 h 59 min); release runs
+     - sign-off: +37.2 partition, +9.46 top (func SS)
+     - 0
+     - sign-off: +13.6 partition, +5.01 top (shift FF)
+     - 0
+     - 9,559, 892, 415, 2, 0 after passes 0 to 4
+     - 1,817.1 partition, 5,116.9 top (cell area)

@@ -12,52 +12,50 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 *The ten-matcher top as routed (332.6 x 111.0 um, core 330.5 x 108.8 um): the four partitions on the south edge, the
 PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them,
-spread over the band at a placement density of 0.28. Power straps are hidden. Run signoff-run-2, final database after
-the ECO stage, flow files of commit 1d6e963.*
+spread over the band at a placement density of 0.28. Power straps are hidden. Run signoff-run-3, final database after
+the ECO stage, commit 6bad800 (the picture is byte for byte the one that signoff-run-2 drew).*
 
-**Status.** The figures below come from signoff-run-2, built by `make signoff` from an empty build folder at commit
-cef680f, with the top's ECO stage and every step after it made again at commit 1d6e963. Both levels give SIGNOFF PASS
-(partition 28 checks, top 30) and every own check passes on the routed layouts: the clock trees at every corner and
+**Status.** Signed off. signoff-run-3 ran `make signoff` from a fresh clone of commit 6bad800 into an empty build
+folder, on 14 threads, in one go and untouched: both levels to GDS, the top's ECO stage, `signoff run` at both levels
+(SIGNOFF PASS, partition 28 checks, top 30), every own check on the routed layouts (the clock trees at every corner and
 mode, flat timing of the top with its four partitions in both modes at SS and FF, the partition pin skew in shift, the
-trigger latency, the Gray pointers, scan shift, the SLVT share, the floorplan and channels, and the hand-off of both
-levels. All 16 steps of `make signoff` pass. One item stays open in `signoff/pending`: `make signoff` did not run in
-one go. It stopped at the top's sign-off step on a 1.45 ps shift hold miss at FF, on AHB-to-core paths that the ECO
-stage then timed only in function. After the ECO stage got a shift-mode pass, the top's ECO stage, views, sign-off,
-checks and hand-off, and the partition's checks and hand-off, were made by hand in the same folder. The design is
-therefore not signed off, which needs one run from an empty folder to pass every step in one go with nothing pending;
-a run at 1d6e963 or later has not been made. Release 1.0 (tag v1.0) stays as recorded in runs/signoff-run-1.rst. The
-RTL has ten matchers and RTL freeze stands at commit 8ac21ba. The run record is runs/signoff-run-2.rst.
+trigger latency, the Gray pointers, scan shift, the SLVT share, the floorplan and channels) and the hand-off of both
+levels. All 16 steps passed in 2 h 59 min, and `signoff/pending` is empty. Its figures equal signoff-run-2's, since the
+flow repeats exactly at a fixed thread count. The release runs (`--release`) of both levels followed on the same build
+at commit 7321151, which only empties the pending list (SIGNOFF PASS at both levels, 28 and 30 checks). This is release 1.1 (tag v1.1, at commit
+7321151); release 1.0 (tag v1.0) stays as recorded in runs/signoff-run-1.rst. The RTL has ten matchers and RTL freeze stands at commit 8ac21ba. The run record is
+runs/signoff-run-3.rst. What stays open is the list of weaknesses below, none of which fails a check.
 
 ## Targets and measured results
 
-All figures are from signoff-run-2 (commit cef680f, the top's ECO stage and later steps at 1d6e963), its sign-off
-runs and own checks, except where a row names another run.
+All figures are from signoff-run-3 (commit 6bad800, from an empty build folder in one go), its sign-off runs and own
+checks, except where a row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-2 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-run-2 | met |
-| Release runs (`--release`) | SIGNOFF PASS at each level | SIGNOFF PASS, partition 28 checks, top 30 (release 1.0); not run on signoff-run-2 | f43e075 on signoff-run-1 | met for 1.0 |
-| `make signoff` from an empty folder in one go | every step passes | all 16 steps pass, but not in one go (see above) | signoff-run-2 | open |
-| Partition outline | at most 3,320 um2 | 3,302.5 um2 | signoff-run-2 | met |
-| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | signoff-run-2 | stated |
-| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +37.2 ps, +13.6 ps | signoff-run-2 | met |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +9.46 ps (func, SS), +5.01 ps (shift, FF) | signoff-run-2 | met |
-| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +9.5 ps (SS), shift hold +5.0 ps (FF) | signoff-run-2 | met |
-| Partition pin skew in shift (own script) | the 110 ps that the partition states | 79.2 ps at SS, 61.6 ps at FF (late against early, with derates) | signoff-run-2 | met |
-| core_clk port-register skew (sign-off) | 44.4 ps | 30.6 ps at SS (0 of 147 over) | signoff-run-2 | met |
-| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 470.1 ps, 87.1 ps at SS | signoff-run-2 | met |
-| Clock-tree slew, top (own script, every tree pin) | 60 ps | 54.5 ps at TT (57.5 ps at SS) | signoff-run-2 | met |
-| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 595.1 ps = 6,817.4 ps (SS); 6,580.4 ps (FF) | signoff-run-2 | met |
-| Static IR drop, top | 2.5% | 1.64% (estimate, SRAMs at 5 mW each) | signoff-run-2 | met |
-| Static IR drop, partition | 0.5% | 0.41% | signoff-run-2 | met |
-| rclk insertion, skew in the partition | 350 ps, 80 ps | 179.8 ps, 18.9 ps (SS) | signoff-run-2 | met |
-| Clock-tree slew, partition (every corner and mode) | 60 ps | 38.7 ps (SS) | signoff-run-2 | met |
-| Gray pointer bits | 500 ps, 100 ps spread | 397.0 ps, 40.8 ps (SS); 195.4 ps, 14.0 ps (FF) | signoff-run-2 | met |
-| SLVT share | at most 25% a level | 17.5% partition; 14.4% top | signoff-run-2 | met |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-2 | met |
-| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | signoff-run-2 | met |
-| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-2 bench | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-3 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | signoff-run-3 | met |
+| Release runs (`--release`) | SIGNOFF PASS at each level | SIGNOFF PASS, partition 28 checks, top 30 | 7321151 on signoff-run-3 | met |
+| `make signoff` from an empty folder in one go | every step passes | all 16 steps passed in one go, 2 h 59 min on 14 threads | signoff-run-3 | met |
+| Partition outline | at most 3,320 um2 | 3,302.5 um2 | signoff-run-3 | met |
+| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | signoff-run-3 | stated |
+| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +37.2 ps, +13.6 ps | signoff-run-3 | met |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +9.46 ps (func, SS), +5.01 ps (shift, FF) | signoff-run-3 | met |
+| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +9.5 ps (SS), shift hold +5.0 ps (FF) | signoff-run-3 | met |
+| Partition pin skew in shift (own script) | the 110 ps that the partition states | 79.2 ps at SS, 61.6 ps at FF (late against early, with derates) | signoff-run-3 | met |
+| core_clk port-register skew (sign-off) | 44.4 ps | 30.6 ps at SS (0 of 147 over) | signoff-run-3 | met |
+| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 470.1 ps, 87.1 ps at SS | signoff-run-3 | met |
+| Clock-tree slew, top (own script, every tree pin) | 60 ps | 54.5 ps at TT (57.5 ps at SS) | signoff-run-3 | met |
+| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 595.1 ps = 6,817.4 ps (SS); 6,580.4 ps (FF) | signoff-run-3 | met |
+| Static IR drop, top | 2.5% | 1.64% (estimate, SRAMs at 5 mW each) | signoff-run-3 | met |
+| Static IR drop, partition | 0.5% | 0.41% | signoff-run-3 | met |
+| rclk insertion, skew in the partition | 350 ps, 80 ps | 179.8 ps, 18.9 ps (SS) | signoff-run-3 | met |
+| Clock-tree slew, partition (every corner and mode) | 60 ps | 41.9 ps (SS, core_clk's tree; rclk's 38.7 ps) | signoff-run-3 | met |
+| Gray pointer bits | 500 ps, 100 ps spread | 397.0 ps, 40.8 ps (SS); 195.4 ps, 14.0 ps (FF) | signoff-run-3 | met |
+| SLVT share | at most 25% a level | 17.5% partition; 14.4% top | signoff-run-3 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-3 | met |
+| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | signoff-run-3 | met |
+| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-3 bench | met |
 | Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | floorplans of signoff-run-1 | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
@@ -92,7 +90,7 @@ mutant results):
   kit's file leaves every register behind a gate untimed in shift. The project's own scripts read a run-time copy
   without that condition, and the hand-off says which line to drop.
 * The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF is thin (+5.01 ps in shift on
-  signoff-run-2, the ECO stage's 5 ps margin on an AHB-to-core path; +5.7 ps in function).
+  signoff-run-3, the ECO stage's 5 ps margin on an AHB-to-core path; +5.7 ps in function).
 
 ## Building and testing
 
@@ -110,7 +108,7 @@ the partition's views and runs outside CI.
 `make abstract-lane` builds the partition to GDS and its views, and `make final-top eco-top views-top` builds the top.
 Every stage is redone when the content of its inputs changes, whatever the file dates, and every result is rebuilt from
 the committed files into `build/`. The thread count is `NUM_CORES` (6 by default); results repeat exactly only at a
-fixed count, and signoff-run-1 and signoff-run-2 ran every stage on 14. After global placement the top splits every clock gate whose
+fixed count, and signoff-run-1 to signoff-run-3 ran every stage on 14. After global placement the top splits every clock gate whose
 registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`). Its clock-tree stage puts a repeater
 halfway to every clock cell more than 48 um from its driver, builds the test clock's own tree to the six clock muxes and
 balances it in shift (`flow/top/cts_hook.tcl`, `flow/top/shift_balance.tcl`). Its global routing takes less of M2 to M4
@@ -125,7 +123,7 @@ run at hclk in function (`flow/top/eco_shift.tcl`).
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into
 `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the SDC of both modes written from
 the final database and read back in a fresh OpenSTA session, the Gray pointer and trigger latency reports, and a
-MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 2.75 hours to its views (1 h 38 min of it in detailed routing), and the sign-off steps about an hour in series (signoff-run-2). `make -k signoff` runs every step and ends by naming each step that
+MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 2 hours to its views (1 h 37 min of it in detailed routing), and the sign-off steps, checks and hand-off about 35 minutes in series; signoff-run-3 took 2 h 59 min in all. `make -k signoff` runs every step and ends by naming each step that
 did not pass. Only SIGNOFF PASS counts as passed. Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a
 flow target builds for real; only `make -n signoff` is guarded.
 

@@ -4,7 +4,7 @@ CI_OUT := build/ci
 
 .PHONY: test test-model test-function test-xcheck test-early ci-synth-top
 
-test: test-model test-function test-xcheck ci-flow test-early
+test: test-model test-function test-xcheck test-lane ci-flow test-early
 	@echo "make test: all checks passed"
 
 # Reference model and generated cases
@@ -20,6 +20,11 @@ test-function:
 # No control output unknown after reset
 test-xcheck:
 	scripts/xcheck.sh
+
+# Lane partition bench at its own ports, and the two mutants that the top's ports can't see
+.PHONY: test-lane
+test-lane:
+	scripts/lane_bench.sh --mutants
 
 # Constraints of each level before routing
 test-early: ci-flow ci-synth-top

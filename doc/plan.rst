@@ -1185,10 +1185,10 @@ Verification
 
 The testbench ``frlt_tb`` drives ``frlt_top`` at its ports and checks
 everything it can see there against the traffic sets that the reference
-model generates. The partition has no bench of its own and is tested where it
-stands, in all four places. The sign-off rules keep the bench at the ports,
-so nothing inside the design is probed. Each run is named by its ``+test=``
-plusarg.
+model generates. The partition is tested where it stands, in all four places,
+and also on its own (see `Partition testbench`_). The sign-off rules keep the
+bench at the ports, so nothing inside the design is probed. Each run is named
+by its ``+test=`` plusarg.
 
 .. table:: Bench runs
 
@@ -1240,6 +1240,61 @@ wait (the interface specification, section Records), the cut and
 failed-record bits in ``ERRORS``, and normal delivery once all lanes are
 enabled again.
 
+Partition testbench
+-------------------
+
+``frlt_lane_tb`` drives one ``frlt_lane`` at its own ports with lane 0 of the
+clean traffic set and checks what the top can't see: the order and tags of
+the records, and the outputs during a core reset. It counts ``dec_word0``
+entries since the last core reset, and every record must carry the tag of the
+oldest block still owed one, arrive within the 48 cycles of the interface
+specification, section Records, and list exactly the bytes that differed
+(none on a clean block, two on the block where the bench swaps two symbols).
+A block ended by ``dec_abort`` must get a failed record with count 3 and
+zeros. The decoded stream must form whole blocks, and words 1 to 62 must
+equal the set's.
+
+.. table:: Partition bench runs
+
+   ===========  ==========================================================================
+   Run          Checks
+   ===========  ==========================================================================
+   records      lock, clean and two-error records, then the core clock at 20 ns from just
+                after a two-error block's word 63, so three blocks end in ``dec_abort``
+                while its record is computed and their failed records follow it
+   core_reset   eight core resets of 64 cycles, at words 0, 17, 40 and 62 of a block,
+                3 cycles after word 63, and 12, 30 and 38 cycles into a two-error record,
+                each followed by a new enable, block lock and records from tag 0
+   ===========  ==========================================================================
+
+During a core reset ``dec_valid`` and ``fix_valid`` must be low from the third
+``core_clk`` edge, counting as the first the edge that samples ``core_rst_n``
+low. That edge loads the partition's edge register, and the next one resets
+the core flops, including the elastic buffer's output register. The bound is
+exact: checked one edge earlier, the unchanged RTL fails.
+
+``scripts/lane_bench.sh --mutants``, which ``make test`` runs, also builds
+the bench on two copies of the RTL, each with one of the top's surviving
+mutants below written in, and requires a failing run on each. Both are caught:
+
+.. table:: Mutant trials of the partition bench
+
+   ==========================================  ===========  ==============================================
+   Mutant                                      Run          Message
+   ==========================================  ===========  ==============================================
+   ``cut_head`` not stepped after a waiting    records      record with tag 15, expected 0 (2 blocks owed
+   cut record (``emit_cut`` stuck at 0)                     a record, the first cut)
+   elastic buffer read side without the core   core_reset   ``dec_valid`` 1 seen at edge 4 of a core reset
+   reset (``core_reset`` stuck at 0 in                      at the first reset
+   ``rd_reset``)
+   ==========================================  ===========  ==============================================
+
+The partition bench runs only in ``make test``. The sign-off command's mutant
+check counts the top's bench alone, so at sign-off these two stay survivors.
+
+Mutants
+-------
+
 The mutant counts below come from the sign-off command's mutant check of each
 level, with its default draw, run on the RTL with the bench as described
 here. At ten matchers the top's run catches 28 of 30 mutants over all
@@ -1247,10 +1302,11 @@ modules and 19 of 20 in control logic (bars 26 and 14), with one set aside
 and one proved equivalent. The partition's own run, on the same bench,
 catches 30 of 30 and 20 of 20, with one more proved equivalent. The three
 mutants that survive at the top are the first three weaknesses below, and
-none of them can be told apart at the top's ports. The bench can't look
+none of them can be told apart at the top's ports. The top's bench can't look
 further in, because the sign-off design check refuses any reference into the
 design, and the mutant check simulates a flattened netlist in which the
-partitions' ports no longer exist.
+partitions' ports no longer exist. The first two are caught by the partition
+bench at the partition's own ports (see `Partition testbench`_).
 
 Weaknesses
 ----------
@@ -1263,7 +1319,8 @@ Weaknesses
      - Figure
      - Covered by
    * - The tag of a cut block's failed record, when two or more such records
-       wait behind a record in progress, is not checked. With the increment of
+       wait behind a record in progress, is not checked at the top's ports, so
+       the top's mutant check keeps it as a survivor. With the increment of
        the waiting tag removed, every waiting cut record takes the first one's
        tag.
      - At the rated clocks only one cut record ever waits, since a lane needs
@@ -1272,15 +1329,15 @@ Weaknesses
        run's overrun, with the core clock at 20 ns, has five cuts behind one
        record, three of them waiting. The wrong tags then name blocks that the
        top has already discarded on their abort entries, so no port changes.
-     - Nothing in sign-off. Only the partition's ``fix_tag`` output shows
-       it. A bench check of each partition's records in block order, tried
-       on a copy of the bench, caught the mutant once the overrun ran on the
-       mutated lane, but the sign-off design check refuses such a reference
-       into the design. The overrun checks how many of the waiting
-       records arrive, and the cuts just after a codeword in the lock run check
-       the single waiting record at the ports.
+     - The partition bench's records run, which checks every record's tag
+       at ``fix_tag`` and catches the mutant (see `Partition testbench`_).
+       The top's sign-off mutant check does not count that bench. At the
+       top's ports, the overrun checks how many of the waiting records
+       arrive, and the cuts just after a codeword in the lock run check the
+       single waiting record.
    * - A read side of the elastic buffer that ignores the core reset is not
-       seen. It goes on reading stale entries until its pointer wraps to the
+       seen at the top's ports, so the top's mutant check keeps it as a
+       survivor. It goes on reading entries until its pointer wraps to the
        write side's zero, and it then stands where a cleared one would.
      - With the read side's core reset removed in a copy of the RTL, the last
        stale read came at most 21 core cycles into any core reset of the
@@ -1290,14 +1347,13 @@ Weaknesses
        lane clock slower than about 13 ns (below about 2.7 Gb/s a lane) could
        carry one past the end of a 64-cycle reset, and the top would then act
        only on a stale word 0.
-     - Nothing at the ports. Inside the reset the stale reads show only on the
-       partition's ``dec_valid``, while the top's flops are still in reset.
-       A bench check that ``dec_valid`` stays low from the eighth core cycle
-       of a core reset, tried on a copy of the bench, caught the mutant in
-       the resets run, but sign-off refuses it for the same reason.
-       The resets run's clean restart after every core reset catches a write
-       side that misses the reset (1 to 3 failed records), and it would catch
-       a stale word 0 that reached the top.
+     - The partition bench's core_reset run, in which ``dec_valid`` must be
+       low from the third edge of a core reset, catches the mutant at its
+       first reset (see `Partition testbench`_). At the top's ports the reads
+       show nowhere, since the top's flops are still in reset. The resets
+       run's clean restart after every core reset catches a write side that
+       misses the reset (1 to 3 failed records), and it would catch a stale
+       word 0 that reached the top.
    * - A lane clocked on the falling edge of its ``rclk`` is not seen.
      - The lane word is valid from 0.60 ns after a rising edge to 0.05 ns after
        the next one, so with a 50% duty cycle the falling edge at 0.75 ns takes

@@ -54,3 +54,9 @@ and are not kept.
    * - ``scripts/xcheck.sh``
      - ``+hold_off=core`` (core reset never asserted)
      - control outputs X from 13 ns, exit 1
+   * - ``scripts/lane_bench.sh --mutants``
+     - two copies of the RTL, each with one of the top's surviving mutants
+       written in (waiting cut tag not stepped; elastic buffer read side
+       without the core reset); it runs on every ``make test``
+     - records run fails ("record with tag 15, expected 0"); core_reset run
+       fails ("dec_valid 1 ... seen at edge 4 of a core reset")

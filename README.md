@@ -55,6 +55,7 @@ checks, except where a row names another run.
 | SLVT share | at most 25% a level | 17.5% partition; 14.4% top | signoff-run-3 | met |
 | Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-3 | met |
 | Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | signoff-run-3 | met |
+| The top's surviving mutants (partition bench, `make test`) | a test that catches each | 2 of 3 caught at the partition's ports; the inverted rclk mux shows at no port (listed) | make test | partly |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-3 bench | met |
 | Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | floorplans of signoff-run-1 | met |
 
@@ -76,6 +77,8 @@ mutant results):
   name blocks that the top has already discarded), the elastic buffer's read side left out of a core reset (its stale
   reads end 21 cycles into the 64-cycle minimum reset), and an inverted rclk mux (a 50% duty cycle puts the falling edge
   inside the data's valid window; only static timing sees it). The partition's own run catches all 30 of its mutants.
+  The partition testbench (`tb/frlt_lane_tb.sv`, run by `make test`) catches the first two at the partition's own ports,
+  but the sign-off mutant check counts only the top's bench, so they stay survivors there.
 * The elastic buffer's write side sees a core reset only through its rclk, so a core reset while rclk is stopped would
   leave the pointers mismatched; no run stops rclk.
 * A word-0 miscorrection does not reach `cap_err`, since word 0 never reaches the capture port.
@@ -99,7 +102,8 @@ The test command, which CI runs, is:
     make test
 
 It runs the reference model's self-test and case check, the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL of both levels (the partition's mutants included), the four-state simulation, the partition through
+checks on the RTL of both levels (the partition's mutants included), the four-state simulation, the partition
+testbench at the partition's own ports with its two mutant trials (`scripts/lane_bench.sh --mutants`), the partition through
 global placement with its floorplan and scan check, and the early sign-off runs of both levels (the top on a netlist
 synthesized against a pins-only view of the partition, since CI builds no partition views). It took 16 minutes (964 s)
 on a clean checkout of commit de9024d with an empty HOME, and passed again in about 17 minutes at commit c1b69b3 and in 14 minutes at 4a70381. The top's floorplan check (`make check-floorplan-top`) needs
@@ -140,7 +144,7 @@ flow target builds for real; only `make -n signoff` is guarded.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench `frlt_tb`, four-state and scan benches, cell and SRAM simulation models |
+| `tb/` | top-level testbench `frlt_tb`, partition testbench `frlt_lane_tb`, four-state and scan benches, cell and SRAM simulation models |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `doc/` | specification (`plan.rst`), interface, review table, integration notes and the generated Gray pointer table |
 | `constraints/` | SDC by level and mode |

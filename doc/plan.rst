@@ -1363,11 +1363,17 @@ Weaknesses
        anyway, so nothing at the ports depends on that half period. Only a
        duty cycle under 40% with the data changing under the falling edge
        would show it, and the constraints describe no such clock.
-     - Static timing alone, which times ``laneN_data`` from the rising edge of
-       ``rclkN``. A capture on the falling edge is a half-cycle path, which
-       would leave about 0.02 ns of the 0.77 ns setup margin that the lane
-       inputs keep (see `Partition port budgets`_), so the slack check is not
-       sure to flag it. It was not tried.
+     - Static timing of the netlist. A capture on the falling edge would be a
+       half-cycle path with about 0.02 ns of the 0.77 ns setup margin that the
+       lane inputs keep (see `Partition port budgets`_), so slack alone is not
+       sure to flag it. The top's constraints do: they place the scan ports of
+       chain 4N at the mean arrival of ``rclkN`` (the sign-off command's
+       ``at_mean_arrival``), which stops with an error when a clock reaches
+       every register inverted. On a copy of signoff-run-3's final netlist
+       with the mux's AO21 cell swapped for an AOI21, the flat timing check
+       failed in func at SS and FF with "rclk3 reaches every register
+       inverted". The sign-off timing check reads the same constraints, but
+       it was not run on that copy.
    * - No run stops an ``rclk``. The write side of each elastic buffer sees a
        core reset only through its ``rclk``, so with that clock stopped
        through a core reset the two pointers would no longer agree.

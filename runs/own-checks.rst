@@ -60,3 +60,9 @@ and are not kept.
        without the core reset); it runs on every ``make test``
      - records run fails ("record with tag 15, expected 0"); core_reset run
        fails ("dec_valid 1 ... seen at edge 4 of a core reset")
+   * - ``scripts/flat_timing.tcl``, func at SS and FF
+     - signoff-run-3's final top netlist with ``u_rclk_mux3``'s AO21x2 cell
+       swapped for an AOI21x1 (the top's inverted rclk mux mutant), with the
+       run's own parasitics
+     - both sessions stop in the top's constraints, "at_mean_arrival: rclk3
+       reaches every register inverted", FAIL, exit 1

@@ -55,7 +55,7 @@ checks, except where a row names another run.
 | SLVT share | at most 25% a level | 17.5% partition; 14.4% top | signoff-run-3 | met |
 | Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-3 | met |
 | Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | signoff-run-3 | met |
-| The top's surviving mutants (partition bench, `make test`) | a test that catches each | 2 of 3 caught at the partition's ports; the inverted rclk mux shows at no port (listed) | make test | partly |
+| The top's surviving mutants (partition bench, `make test`) | a test that catches each | 3 of 3: two by the partition bench at its ports; the inverted rclk mux by flat timing on a netlist copy, at no port | make test; signoff-run-3 netlist | met, outside the sign-off count |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-3 bench | met |
 | Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | floorplans of signoff-run-1 | met |
 
@@ -76,9 +76,11 @@ mutant results):
   cut records in `frlt_rs_search` (two wait only with the core clock slower than the lane clock, and the wrong tags
   name blocks that the top has already discarded), the elastic buffer's read side left out of a core reset (its stale
   reads end 21 cycles into the 64-cycle minimum reset), and an inverted rclk mux (a 50% duty cycle puts the falling edge
-  inside the data's valid window; only static timing sees it). The partition's own run catches all 30 of its mutants.
-  The partition testbench (`tb/frlt_lane_tb.sv`, run by `make test`) catches the first two at the partition's own ports,
-  but the sign-off mutant check counts only the top's bench, so they stay survivors there.
+  inside the data's valid window). The partition's own run catches all 30 of its mutants. The partition testbench
+  (`tb/frlt_lane_tb.sv`, run by `make test`) catches the first two at the partition's own ports, and the flat timing
+  check stops on a copy of the final netlist with that mux inverted, since the top's constraints refuse a clock that
+  reaches every register inverted. The sign-off mutant check counts only the top's bench, so all three stay survivors
+  there.
 * The elastic buffer's write side sees a core reset only through its rclk, so a core reset while rclk is stopped would
   leave the pointers mismatched; no run stops rclk.
 * A word-0 miscorrection does not reach `cap_err`, since word 0 never reaches the capture port.

@@ -108,7 +108,7 @@ checks on the RTL of both levels (the partition's mutants included), the four-st
 testbench at the partition's own ports with its two mutant trials (`scripts/lane_bench.sh --mutants`), the partition through
 global placement with its floorplan and scan check, and the early sign-off runs of both levels (the top on a netlist
 synthesized against a pins-only view of the partition, since CI builds no partition views). It took 16 minutes (964 s)
-on a clean checkout of commit de9024d with an empty HOME, and passed again in about 17 minutes at commit c1b69b3 and in 14 minutes at 4a70381. The top's floorplan check (`make check-floorplan-top`) needs
+on a clean checkout of commit de9024d with an empty HOME, and passed again in about 17 minutes at commit c1b69b3 and in 14 minutes at 4a70381 and at dcf4d63 (with the partition testbench). The top's floorplan check (`make check-floorplan-top`) needs
 the partition's views and runs outside CI.
 
 `make abstract-lane` builds the partition to GDS and its views, and `make final-top eco-top views-top` builds the top.

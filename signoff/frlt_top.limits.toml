@@ -89,3 +89,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_gbps"
 min = 96.0
+
+# Outline at the specification's starting utilization of 52%, three times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 37100.0

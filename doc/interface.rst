@@ -198,9 +198,9 @@ overwrote its block before the read began. A lane whose record is
 uncorrectable does not vote on the sequence number, since its byte 1 may be
 wrong. Its block is delivered with the others, and ``cap_err`` is set. A
 super-block that fails these conditions is dropped, which sets the error bits
-of the ``ERRORS`` register and increments ``CNT_DROPPED`` once for its
-sequence number, however many lanes lose it. The table gives the guarantees
-that tests can rely on.
+of the ``ERRORS`` register and counts its sequence number once in
+``CNT_DROPPED``, however many lanes lose it, within the rule given below. The
+table gives the guarantees that tests can rely on.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,38 @@ The number of drops counted during bring-up, or while a lane is out of lock,
 depends on the order in which the lanes' blocks arrive. It is at least one per
 disturbance and is otherwise not specified. Software clears ``ERRORS`` once
 ``STATUS.aligned`` is set.
+
+The deskew remembers one sequence number, that of the last super-block
+delivered or counted as dropped, and none after a core reset. In every core
+cycle in which one or more lanes lose a block, it compares the lost numbers
+with the remembered one. In both releases the lowest-numbered losing lane
+decides ``ERRORS[4]``, ``STATUS.aligned`` and the remembered number. When its
+number differs from the remembered one (or none is remembered), ``ERRORS[4]``
+is set, ``STATUS.aligned`` is cleared and its number is remembered. A
+super-block delivered in the same cycle takes precedence for
+``STATUS.aligned`` and the remembered number. Release 1.2 changes only how
+``CNT_DROPPED`` rises in that cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Release
+     - ``CNT_DROPPED`` in a cycle in which lanes lose blocks
+   * - 1.1
+     - rises by 1 when the lowest-numbered losing lane's number differs from
+       the remembered one, and is otherwise unchanged
+   * - 1.2
+     - rises by the number of distinct lost numbers that differ from the
+       remembered one, 0 to 4
+
+As an example, with 16 remembered, lanes 1 and 2 lose 17 and 18 in one cycle.
+Release 1.1 counts 1 and release 1.2 counts 2, and both then remember 17. If
+lane 3 loses 18 in a later cycle, both releases count it, so release 1.2 has
+counted 18 twice. With 17 remembered, lanes 0 and 3 losing 17 and 19 in one
+cycle raise ``CNT_DROPPED`` by 1 in release 1.2 and leave it unchanged in
+release 1.1. In both releases ``ERRORS[4]`` then stays as it was, though the
+bit of the cause (overflow, mismatch or cut) is set.
 
 ``CNT_DELIVERED`` counts a super-block 4 cycles before its word 1 is on the
 capture port, and ``STATUS.aligned`` is set one cycle earlier still.
@@ -326,7 +358,9 @@ listed read 0 and ignore writes.
      - ``CNT_DROPPED``
      - RO
      - 0
-     - super-blocks dropped, one count per lost sequence number
+     - super-blocks dropped, counted by sequence number as given under
+       delivery and drops (release 1.1 at most 1 a cycle, release 1.2 up
+       to 4)
    * - 0x028
      - ``CNT_CORRECTED``
      - RO
@@ -589,10 +623,12 @@ Lanes, buffers and records
        is cut and its super-block dropped.
    * - Resets of two or more lanes, together or overlapping
      - Each lane restarts through its own synchronizers, and each open block
-       is cut. ``CNT_DROPPED`` counts at least one drop. When two lanes lose
-       different sequence numbers in the same cycle, only the lower-numbered
-       lane's is counted then. Delivery resumes as given under delivery and
-       drops, once the last lane has block lock.
+       is cut. ``CNT_DROPPED`` counts at least one drop. When lanes lose
+       different sequence numbers in the same cycle, release 1.1 counts at
+       most the lowest-numbered lane's number then, and release 1.2 counts each
+       distinct number that differs from the remembered one (see `Delivery
+       and drops`_). Delivery resumes as given under delivery and drops,
+       once the last lane has block lock.
    * - Lane reset and core reset overlapping
      - The core reset clears everything it reaches. If it comes before the
        lane's abort entry has been sent, no abort is sent.

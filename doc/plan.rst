@@ -423,10 +423,11 @@ write of one address in the same cycle, so a write of word 0 in the cycle the
 read starts also counts as an overflow.
 
 On a drop the deskew sets the matching sticky error bits and recovers without
-software help. ``CNT_DROPPED`` counts each lost sequence number once, however
-many lanes lose it. ``ERRORS[2]`` is set only for a block that the top had
-opened with its word 0, so an abort entry that closes a block the top never
-saw sets nothing. The recovery is as follows:
+software help. ``CNT_DROPPED`` counts a lost sequence number once, however
+many lanes lose it, within the limits given under `Drop count`_.
+``ERRORS[2]`` is set only for a block that the top had opened with its word 0,
+so an abort entry that closes a block the top never saw sets nothing. The
+recovery is as follows:
 
 * a cut block is discarded and its lane moves on to its other half;
 * an overflowed block is discarded and its lane moves on to its other half,
@@ -437,6 +438,43 @@ saw sets nothing. The recovery is as follows:
 The comparison is then made again on the new heads. Lanes within the skew
 limit therefore meet again on the next super-block that all four carry
 complete, and delivery resumes.
+
+Drop count
+----------
+
+The drop count runs one cycle behind the deskew's decisions. A lane has a
+drop event when its block overflows, or when it discards its head block in a
+cycle that starts no read, and the event carries the lost sequence number
+(the overflowed block's or the head's). The deskew remembers one number,
+``last_seq``, with a valid bit that the core reset clears. It is the last
+sequence number delivered or counted. A read start loads it with the read
+super-block's number, and otherwise a cycle that raises ``dropped`` loads it
+with ``drop_first_seq``.
+
+``drop_first_seq`` is the number of the lowest-numbered lane with an event.
+``dropped`` is raised when any lane has an event and ``drop_first_seq``
+differs from ``last_seq``, or no number is remembered. In both releases
+``dropped`` sets ``ERRORS[4]`` and clears ``STATUS.aligned``.
+
+In release 1.1 ``dropped`` is also the count. The register block registers it
+in the 1-bit ``dropped_q`` and adds it to ``CNT_DROPPED`` with the counter's
+3-bit add, so in a cycle in which lanes lose different numbers only the
+lowest-numbered lane's is counted.
+
+Release 1.2 keeps ``dropped`` and ``last_seq`` exactly as they are and counts
+every distinct number. Lane *k*'s distinct flag is set when the lane has an
+event, its number differs from ``last_seq`` (or none is remembered), and no
+lower-numbered lane with an event lost the same number in that cycle. The
+number of flags set, 0 to 4, is registered as the 3-bit ``drop_count`` beside
+``dropped``. The register block registers it in the 3-bit ``drop_count_q``,
+which takes the place of ``dropped_q``, and adds it with the counter's
+existing 3-bit add, as ``CNT_CORRECTED`` and ``CNT_FAILED`` already do. The
+counter therefore moves in the same cycle as in release 1.1. The two releases
+count differently only when two or more lanes lose blocks with different
+numbers in one cycle, for example in overlapping lane resets, or when one
+lane's block overflows while another lane's block is cut. Because the deskew
+still remembers one number only, release 1.2 has the two weaknesses marked
+as such under `Weaknesses`_.
 
 Skew arithmetic
 ---------------
@@ -1115,69 +1153,75 @@ The requirements estimate 24,000 cells for a partition and 15,000 for the
 top's own logic, which makes 39,000 unique and about 111,000 placed (the
 requirements, section Function). ``NUM_MATCHERS``, legal from 4 to 10, is the
 only sizing parameter, and it is set to 10, the count that brings the whole
-block nearest that size. The counts below are from the build of ten matchers
-(lane-route-3 and top-route-4). Placed counts are without fill and tap
-cells, the partition's from its final layout and the top's from its global
-route, since the ten-matcher top was not yet routed.
+block nearest that size. The counts below are from the signed-off build,
+signoff-run-3. Synthesized counts are from each level's synthesis report.
+Placed counts are without fill and tap cells and are counted in the
+databases at global route. Neither level's count changes after that stage
+(the top's ECO stage only swaps Vt twins), so the final databases hold the
+same numbers.
 
-.. table:: Cell counts at ten matchers
+.. table:: Cell counts at ten matchers, signoff-run-3
 
    ==============================  ========  ===========  ===============
    Level                           Estimate  Synthesized  Placed
    ==============================  ========  ===========  ===============
-   ``frlt_lane``                   24,000    12,809       13,828
-   ``frlt_top`` own cells          15,000    21,241       32,514
-   Unique (one partition and top)  39,000    34,050       46,342
-   Total (4 partitions and top)    111,000   72,477       87,826
+   ``frlt_lane``                   24,000    12,809       14,830
+   ``frlt_top`` own cells          15,000    21,241       34,439
+   Unique (one partition and top)  39,000    34,050       49,269
+   Total (4 partitions and top)    111,000   72,477       93,759
    ==============================  ========  ===========  ===============
 
-The design is smaller than estimated, by about a fifth in placed cells. The
-partition is about half its estimate, and the table of its units below shows
-where its cells go. The top is above its estimate, since each matcher with its
-value and mask registers and readback costs about 990 cells against the 750 we
-had planned, and its placed count carries the 6,193 hold buffers that the flow
-inserted after the clock tree. No logic was added to reach a size
-and no function was cut.
+The design is smaller than estimated, by about 16% in placed cells. The
+partition is about half its estimate at synthesis and three fifths once
+placed, and the table of its units below shows where its cells go. The top
+is above its estimate, since each matcher with its value and mask registers
+and readback costs about 1,000 cells at synthesis (21,241 at ten matchers
+against 15,114 at four in an earlier build) where we had planned 750.
 
-.. table:: Partition cells by unit
+Hold buffers are the largest part of the growth from synthesis to placement.
+The top's final database holds 7,903 of them, of which the functional repair
+after the clock tree inserted 6,899, the shift repair 414 and the repair at
+global route 590. The partition's holds 2,495 (1,354, 1,130 and 11 at the
+same three steps), more than its whole growth, because global placement
+first removes the buffers that synthesis put in (1,167 in the partition,
+1,155 in the top). No logic was added to reach a size and no function was
+cut.
+
+.. table:: Partition cells by unit, synthesis of signoff-run-3
 
    =====================  =====
    Unit                   Cells
    =====================  =====
-   ``u_align``            5,176
-   ``u_rs_solve``         2,079
-   ``u_rs_search``        1,644
+   ``u_align``            5,142
+   ``u_rs_solve``         2,003
    ``u_decode``           1,589
-   ``u_ebuf``             1,346
+   ``u_rs_search``        1,584
+   ``u_ebuf``             1,411
    ``u_descramble``         494
-   ``u_rs_syndrome``        479
-   rest of the partition    174
+   ``u_rs_syndrome``        481
+   rest of the partition    105
    =====================  =====
 
-The lock search ``u_align`` is the largest unit, because it checks 45 symbol
-sites and keeps 18 run counters on every ``rclk`` cycle. The rest is the
-partition's edge registers and its ``rclk`` reset synchronizer.
+A unit's count includes its clock gates and synchronizers. The lock search
+``u_align`` is the largest unit, because it checks 45 symbol sites and keeps
+18 run counters on every ``rclk`` cycle. The rest is the partition's edge
+registers (81 cells) and its synchronizers for the ``rclk`` reset, the enable
+and the lock status (24 cells).
 
 The earlier rule set ``NUM_MATCHERS`` from the top's own estimate alone, which
 gave 4, the lowest legal count, and a placed total of 76,617, about 31% under
 the requirements' size. The matcher count moves only the top.
 
-===============  ==========  ==========  ==========  =================================
+===============  ==========  ==========  ==========  ==================================
 Matchers         10          8           4           Source
-===============  ==========  ==========  ==========  =================================
+===============  ==========  ==========  ==========  ==================================
 Top own cells    21,241      19,082      15,114      synthesis with the flow's settings
-Top own cells    33,413      not built   21,421      placed (10: routed, top-route-5)
-===============  ==========  ==========  ==========  =================================
+Top own cells    34,439      not built   21,421      placed (10: signoff-run-3)
+===============  ==========  ==========  ==========  ==================================
 
 Throughput does not depend on the count, only the number of trigger
-conditions does.
-
-The routed top's 33,413 cells (top-route-5, by the SLVT-share script's
-count, which equals detailed placement's count of movable cells at global
-routing) are 899 more than top-route-4's 32,514 at global routing. The
-282 regional copies of clock gates and the trees behind them are part of
-the difference; it was not broken down further. The placed total at ten
-matchers is thus about 88,700.
+conditions does. The SLVT-share check counts the same 34,439 and 14,830
+cells in the final databases of signoff-run-3.
 
 
 Verification
@@ -1381,3 +1425,29 @@ Weaknesses
        failed records and every ``ERRORS`` bit once the lanes came back.
      - The rule that each clock runs while its reset is low, read to include
        ``rclkN`` during a core reset.
+   * - Release 1.2: a sequence number lost again in a later cycle, after
+       another number has been counted or delivered, is counted again, as in
+       release 1.1. A cycle that counts several numbers remembers only
+       ``drop_first_seq``, so the others can be counted again in the next
+       cycle.
+     - With 16 remembered, lanes 1 and 2 losing 17 and 18 in one cycle and
+       lane 3 losing 18 in a later cycle raise ``CNT_DROPPED`` by 3 for two
+       lost super-blocks (by 2 in release 1.1, which missed 18 in the first
+       cycle).
+     - No run checks an exact count here. The interface specification
+       states the count after a disturbance only as at least one, and the
+       resets run expects ``CNT_DROPPED`` to rise. Release 1.2 counts at
+       least as much as release 1.1 in every cycle, since the flag of the
+       lowest-numbered lane with an event is the condition that raises
+       ``dropped``.
+   * - Release 1.2: in a cycle in which the lowest-numbered losing lane's
+       number equals ``last_seq`` and another lane's does not,
+       ``CNT_DROPPED`` rises while ``dropped`` stays low. ``ERRORS[4]`` is
+       not set, ``STATUS.aligned`` is not cleared and ``last_seq`` keeps its
+       value.
+     - With 17 remembered, lanes 0 and 3 losing 17 and 19 in one cycle raise
+       ``CNT_DROPPED`` by 1 with ``ERRORS[4]`` unchanged. Release 1.1 counts
+       nothing there. The bit of the cause (overflow, mismatch or cut) is
+       still set.
+     - None. No bench run makes lanes lose different numbers in one cycle
+       and checks ``ERRORS[4]`` against ``CNT_DROPPED``.

@@ -45,6 +45,7 @@ checks, except where a row names another run.
 | Partition pin skew in shift (own script) | the 110 ps that the partition states | 79.2 ps at SS, 61.6 ps at FF (late against early, with derates) | signoff-run-3 | met |
 | core_clk port-register skew (sign-off) | 44.4 ps | 30.6 ps at SS (0 of 147 over) | signoff-run-3 | met |
 | core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 470.1 ps, 87.1 ps at SS | signoff-run-3 | met |
+| hclk skew, top (own script) | 80 ps | 2.8 ps at SS (3.0 ps at TT, 3.2 ps at FF), 88 registers | signoff-run-3 | met |
 | Clock-tree slew, top (own script, every tree pin) | 60 ps | 54.5 ps at TT (57.5 ps at SS) | signoff-run-3 | met |
 | Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 595.1 ps = 6,817.4 ps (SS); 6,580.4 ps (FF) | signoff-run-3 | met |
 | Static IR drop, top | 2.5% | 1.64% (estimate, SRAMs at 5 mW each) | signoff-run-3 | met |

@@ -221,3 +221,4 @@ help:
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
+include flow/eco/eco.mk

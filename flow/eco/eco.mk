@@ -1,0 +1,90 @@
+# Functional ECO on the signed-off top (release 1.2 on release 1.1)
+#
+# Release 1.1's RTL, bench, constraints and scripts stay as they are. The
+# patches in eco/drop_count/ are applied to a copy of the project, whose top
+# is synthesized again. The ECO then runs on release 1.1's final top
+# database, which make signoff builds first, and the partition is taken as
+# release 1.1 left it.
+
+ECO_NAME := drop_count
+ECO_BUILD := $(BUILD)/eco_$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_TOP := $(ECO_BUILD)/frlt_top
+ECO_RESULTS := $(ECO_TOP)/results/asap7/frlt_top/base
+ECO_LOGS := $(ECO_TOP)/logs/asap7/frlt_top/base
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_REGISTERS := $(shell cat eco/$(ECO_NAME)/registers 2>/dev/null | grep -v '^\#')
+
+# The ECO's ORFS runs read release 1.1's floorplan settings and work in a folder of their own
+ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD),WORK_HOME=$(ECO_TOP),$(TOP_ORFS)) DONT_USE_CELLS="$(TOP_DONT_USE_PNR)"
+
+# Only what the copy's synthesis, bench and sign-off read
+ECO_SOURCES := $(shell git ls-files rtl tb model tests flow constraints design.json 2>/dev/null)
+ECO_SRC_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_SOURCES))
+ECO_SYNTH_KEY := $(call content_key,$(LANE_LIB_SLOW),$(ECO_SRC_KEY))
+ECO_LAYOUT_KEY := $(call content_key,flow/eco/cones.tcl flow/eco/functional.tcl eco/$(ECO_NAME)/registers \
+	$(TOP_BUILD)/final.odb,$(ECO_SYNTH_KEY))
+ECO_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(ECO_LAYOUT_KEY))
+
+.PHONY: eco-drop-count eco-src eco-synth eco-layout eco-views
+
+eco-drop-count: eco-views
+
+eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
+eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+eco-layout: $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
+eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
+
+# Patched copy of the project. Its design description names its files from
+# the project's root, as the sign-off configuration reads it.
+$(ECO_STAMPS)/src.$(ECO_SRC_KEY):
+	rm -rf $(ECO_SRC) $(ECO_STAMPS)
+	mkdir -p $(ECO_SRC) $(ECO_STAMPS)
+	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) < $$patch; done
+	$(PYTHON) flow/eco/design_json.py $(ECO_SRC)/design.json --prefix $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SRC)) \
+		--out $(ECO_SRC)/design.eco.json
+	touch $@
+
+# The copy's own top synthesis, on release 1.1's partition views
+$(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
+	rm -f $(ECO_STAMPS)/synth.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
+	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD)/synth LANE_ABSTRACT=$(LANE_ABSTRACT) NUM_CORES=$(NUM_CORES) synth-top
+	mkdir -p $(ECO_TOP)
+	cp $(ECO_BUILD)/synth/frlt_top/synth.v $(ECO_TOP)/synth.v
+	touch $@
+
+# Cones, then the ECO on a copy of release 1.1's final database, the final
+# report and the GDS
+$(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+	rm -f $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
+	rm -rf $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_BUILD)/final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_BUILD)/floorplan.mk $(TOP_BUILD)/floorplan.tcl $(ECO_TOP)/
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/cones.tcl RUN_LOG_NAME_STEM=6_eco_cones \
+		ECO_SYNTH=$(ECO_TOP)/synth.v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_CONES=$(ECO_TOP)/cones.txt
+	$(ECO_ORFS) $(TOP_LATE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/functional.tcl RUN_LOG_NAME_STEM=6_eco_functional \
+		ECO_PREFIX=eco_$(ECO_NAME) ECO_CONES=$(ECO_TOP)/cones.txt \
+		ECO_CHAINS_IN=$(TOP_BUILD)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_TOP)/scan_chains.tsv \
+		ECO_NETS_OUT=$(ECO_TOP)/rerouted_nets.txt
+	$(ECO_ORFS) $(TOP_LATE) do-6_report
+	$(ECO_ORFS) ADDITIONAL_GDS="$(LANE_GDS)" GDS_ALLOW_EMPTY="fakeregfile_128x64" do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_TOP)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_TOP)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_TOP)/final.v
+	touch $@
+
+# Views, one corner a session as for release 1.1
+$(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): | $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
+	rm -f $(ECO_STAMPS)/views.*
+	rm -rf $(ECO_TOP)/views && mkdir -p $(ECO_TOP)/views
+	for corner in $(TOP_VIEW_CORNERS); do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEW_OUT=$(ECO_TOP)/views; \
+		test -s $(ECO_TOP)/views/frlt_top_$$corner.lib; \
+	done
+	test -s $(ECO_TOP)/views/frlt_top.lef
+	touch $@

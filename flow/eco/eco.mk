@@ -14,6 +14,7 @@ ECO_TOP := $(ECO_BUILD)/frlt_top
 ECO_RESULTS := $(ECO_TOP)/results/asap7/frlt_top/base
 ECO_LOGS := $(ECO_TOP)/logs/asap7/frlt_top/base
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RTL_PATCH := eco/$(ECO_NAME)/rtl.patch
 ECO_REGISTERS := $(shell cat eco/$(ECO_NAME)/registers 2>/dev/null | grep -v '^\#')
 
 # The ECO's ORFS runs read release 1.1's floorplan settings and work in a folder of their own
@@ -22,7 +23,8 @@ ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD),WORK_HOME=$(ECO_TOP),$(TOP_ORFS)) DONT
 # Only what the copy's synthesis, bench and sign-off read
 ECO_SOURCES := $(shell git ls-files rtl tb model tests flow constraints design.json 2>/dev/null)
 ECO_SRC_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_SOURCES))
-ECO_SYNTH_KEY := $(call content_key,$(LANE_LIB_SLOW),$(ECO_SRC_KEY))
+# Synthesis reads only the RTL patch, so bench and model patches leave the layout alone
+ECO_SYNTH_KEY := $(call content_key,$(ECO_RTL_PATCH) $(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
 ECO_LAYOUT_KEY := $(call content_key,flow/eco/cones.tcl flow/eco/functional.tcl eco/$(ECO_NAME)/registers \
 	$(TOP_BUILD)/final.odb,$(ECO_SYNTH_KEY))
 ECO_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(ECO_LAYOUT_KEY))
@@ -39,7 +41,7 @@ eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
 # Patched copy of the project. Its design description names its files from
 # the project's root, as the sign-off configuration reads it.
 $(ECO_STAMPS)/src.$(ECO_SRC_KEY):
-	rm -rf $(ECO_SRC) $(ECO_STAMPS)
+	rm -rf $(ECO_SRC) $(ECO_STAMPS)/src.*
 	mkdir -p $(ECO_SRC) $(ECO_STAMPS)
 	git ls-files -z | grep -zv '^eco/' | xargs -0 cp --parents -t $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) < $$patch; done
@@ -69,7 +71,7 @@ $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
 	$(ECO_ORFS) $(TOP_LATE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/functional.tcl RUN_LOG_NAME_STEM=6_eco_functional \
 		ECO_PREFIX=eco_$(ECO_NAME) ECO_CONES=$(ECO_TOP)/cones.txt \
 		ECO_CHAINS_IN=$(TOP_BUILD)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_TOP)/scan_chains.tsv \
-		ECO_NETS_OUT=$(ECO_TOP)/rerouted_nets.txt
+		ECO_NETS_OUT=$(ECO_TOP)/rerouted_nets.txt ECO_CHANGES_OUT=$(ECO_TOP)/changes.txt
 	$(ECO_ORFS) $(TOP_LATE) do-6_report
 	$(ECO_ORFS) ADDITIONAL_GDS="$(LANE_GDS)" GDS_ALLOW_EMPTY="fakeregfile_128x64" do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_TOP)/final.odb
@@ -88,3 +90,54 @@ $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY): | $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
 	done
 	test -s $(ECO_TOP)/views/frlt_top.lef
 	touch $@
+
+# Frozen comparison
+# The list of removed cells and added registers comes from the ECO's own
+# change list, so the file is written once the layout is built and then
+# committed with this target as its generator.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
+	$(PYTHON) flow/eco/frozen_toml.py $(ECO_TOP)/changes.txt --start $(patsubst $(PROJECT_ROOT)/%,%,$(abspath $(TOP_BUILD)))/final.odb \
+		--out signoff/frlt_top_eco.frozen.toml
+
+# Sign-off of the ECO top
+# The top's own checks and hand-off run as for release 1.1, on the ECO's
+# layout and parasitics. The partition is release 1.1's, so its parasitics,
+# views and hand-off are taken from make signoff.
+ECO_SIGNOFF_OUT ?= build/signoff_eco
+ECO_CHECKS_OUT ?= build/checks_eco
+ECO_HANDOFF_OUT ?= build/handoff_eco
+ECO_HANDOFF_RUN ?= $(HANDOFF_RUN)
+ECO_SIGNOFF_STEPS := signoff-top-eco $(TOP_CHECKS) handoff-top handoff-lane-eco
+ECO_CHECK_VARS = TOP_BUILD=$(ECO_TOP) TOP_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT)/frlt_top LANE_SIGNOFF_DIR=$(LANE_SIGNOFF_DIR) \
+	CHECKS_OUT=$(ECO_CHECKS_OUT) HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_RUN=$(ECO_HANDOFF_RUN) \
+	HANDOFF_LANE_LIBS="$(HANDOFF_LANE_LIBS)" RELEASE_HANDOFF_OUT=$(HANDOFF_OUT)
+
+.PHONY: signoff-eco eco-signoff-steps signoff-top-eco handoff-lane-eco release-eco
+
+signoff-eco:
+	rm -rf $(ECO_CHECKS_OUT)/status
+	status=0; $(MAKE) $(ECO_CHECK_VARS) eco-signoff-steps || status=$$?; \
+		$(MAKE) --no-print-directory $(ECO_CHECK_VARS) SIGNOFF_STEPS="$(ECO_SIGNOFF_STEPS)" signoff-summary && exit $$status
+
+.NOTPARALLEL: eco-signoff-steps
+eco-signoff-steps: signoff-top-eco checks-top handoff-top handoff-lane-eco
+
+signoff-top-eco: STEP_LOG = $(ECO_SIGNOFF_OUT)/frlt_top.log
+signoff-top-eco:
+	$(begin_step)
+	signoff run signoff/frlt_top_eco.toml --out $(ECO_SIGNOFF_OUT)/frlt_top 2>&1 | tee -a $(STEP_LOG)
+	@grep '^SIGNOFF ' $(STEP_LOG) | tail -n 1 > $(SIGNOFF_STATUS)/$@
+
+# The partition's hand-off is release 1.1's, copied beside the ECO top's
+handoff-lane-eco: STEP_LOG = $(ECO_HANDOFF_OUT)/frlt_lane.log
+handoff-lane-eco: STEP_INPUTS = $(RELEASE_HANDOFF_OUT)/frlt_lane/MANIFEST
+handoff-lane-eco:
+	$(begin_step)
+	rm -rf $(ECO_HANDOFF_OUT)/frlt_lane
+	cp -r $(RELEASE_HANDOFF_OUT)/frlt_lane $(ECO_HANDOFF_OUT)/frlt_lane
+	$(end_step)
+
+# Release bars on the ECO configuration
+release-eco:
+	signoff run signoff/frlt_top_eco.toml --release --out $(ECO_SIGNOFF_OUT)/release 2>&1 | tee $(ECO_SIGNOFF_OUT)/release.log

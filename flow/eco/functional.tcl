@@ -89,8 +89,10 @@ proc new_net { name } {
 }
 
 set start_cells {}
+set start_masters {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -570,4 +572,42 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# Change list for the frozen comparison, fill apart
+proc is_fill { master } {
+  foreach pattern $::env(FILL_CELLS) {
+    if { [string match $pattern $master] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set stream [open $::env(ECO_CHANGES_OUT) w]
+foreach name $added {
+  puts $stream [list register $name [dict get $new_registers $name]]
+}
+set fill_added 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $start_cells [$inst getName]] } {
+    if { [is_fill $master] } {
+      incr fill_added
+    } else {
+      puts $stream [list added [$inst getName] $master]
+    }
+  }
+}
+set fill_removed 0
+dict for {name status} $start_cells {
+  if { [$block findInst $name] eq "NULL" } {
+    if { [dict exists $start_masters $name] && [is_fill [dict get $start_masters $name]] } {
+      incr fill_removed
+    } else {
+      puts $stream [list removed $name [dict get $start_masters $name]]
+    }
+  }
+}
+puts $stream [list fill $fill_removed $fill_added]
+close $stream
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

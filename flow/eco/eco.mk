@@ -141,3 +141,19 @@ handoff-lane-eco:
 # Release bars on the ECO configuration
 release-eco:
 	signoff run signoff/frlt_top_eco.toml --release --out $(ECO_SIGNOFF_OUT)/release 2>&1 | tee $(ECO_SIGNOFF_OUT)/release.log
+
+# Layout pictures of the ECO top, its added cells highlighted
+.PHONY: eco-image
+eco-image:
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(ECO_TOP)/final.odb IMAGE_CHANGES=$(ECO_TOP)/changes.txt \
+		IMAGE_PNG=$(PROJECT_ROOT)/runs/frlt_top_eco_layout.png IMAGE_ZOOM_PNG=$(PROJECT_ROOT)/runs/frlt_top_eco_cells.png \
+		$(OPENROAD) -gui -no_init $(PROJECT_ROOT)/flow/eco/image.tcl
+
+# Function checks of the patched copy: model, four-state simulation, and
+# sign-off's bench, coverage and mutants on the patched RTL
+.PHONY: test-eco
+test-eco: eco-src
+	cd $(ECO_SRC) && python3 model/selftest.py && python3 model/gen_cases.py --check
+	cd $(ECO_SRC) && scripts/xcheck.sh
+	signoff run signoff/frlt_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top-eco-function

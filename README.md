@@ -38,7 +38,7 @@ checks, except where a row names another run.
 | Release runs (`--release`) | SIGNOFF PASS at each level | SIGNOFF PASS, partition 28 checks, top 30 | 7321151 on signoff-run-3 | met |
 | `make signoff` from an empty folder in one go | every step passes | all 16 steps passed in one go, 2 h 59 min on 14 threads | signoff-run-3 | met |
 | Partition outline | at most 3,320 um2 | 3,302.5 um2 | signoff-run-3 | met |
-| Top outline | stated at hand-off | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2 | signoff-run-3 | stated |
+| Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,913 um2 (332.64 x 110.97 um), core 35,960 um2; `signoff run signoff/frlt_top.toml --only lock` passes with the goal | signoff-run-3; lock at 6c454e8 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +37.2 ps, +13.6 ps | signoff-run-3 | met |
 | Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +9.46 ps (func, SS), +5.01 ps (shift, FF) | signoff-run-3 | met |
 | Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +9.5 ps (SS), shift hold +5.0 ps (FF) | signoff-run-3 | met |

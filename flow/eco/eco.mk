@@ -25,16 +25,17 @@ ECO_SOURCES := $(shell git ls-files rtl tb model tests flow constraints design.j
 ECO_SRC_KEY := $(call content_key,$(ECO_PATCHES) $(ECO_SOURCES))
 # Synthesis reads only the RTL patch, so bench and model patches leave the layout alone
 ECO_SYNTH_KEY := $(call content_key,$(ECO_RTL_PATCH) $(TOP_SYNTH_INPUTS),$(TOP_DONT_USE_SYNTH) $(TOP_PARAMS))
-ECO_LAYOUT_KEY := $(call content_key,flow/eco/cones.tcl flow/eco/functional.tcl eco/$(ECO_NAME)/registers \
-	$(TOP_BUILD)/final.odb,$(ECO_SYNTH_KEY))
+ECO_CONES_KEY := $(call content_key,flow/eco/cones.tcl eco/$(ECO_NAME)/registers,$(ECO_SYNTH_KEY))
+ECO_LAYOUT_KEY := $(call content_key,flow/eco/functional.tcl $(TOP_BUILD)/final.odb,$(ECO_CONES_KEY))
 ECO_VIEWS_KEY := $(call content_key,$(TOP_VIEW_INPUTS),$(ECO_LAYOUT_KEY))
 
-.PHONY: eco-drop-count eco-src eco-synth eco-layout eco-views
+.PHONY: eco-drop-count eco-src eco-synth eco-cones eco-layout eco-views
 
 eco-drop-count: eco-views
 
 eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+eco-cones: $(ECO_STAMPS)/cones.$(ECO_CONES_KEY)
 eco-layout: $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
 eco-views: $(ECO_STAMPS)/views.$(ECO_VIEWS_KEY)
 
@@ -51,23 +52,29 @@ $(ECO_STAMPS)/src.$(ECO_SRC_KEY):
 
 # The copy's own top synthesis, on release 1.1's partition views
 $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
-	rm -f $(ECO_STAMPS)/synth.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
+	rm -f $(ECO_STAMPS)/synth.* $(ECO_STAMPS)/cones.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
 	$(MAKE) -C $(ECO_SRC) BUILD=$(ECO_BUILD)/synth LANE_ABSTRACT=$(LANE_ABSTRACT) NUM_CORES=$(NUM_CORES) synth-top
 	mkdir -p $(ECO_TOP)
 	cp $(ECO_BUILD)/synth/frlt_top/synth.v $(ECO_TOP)/synth.v
 	touch $@
 
-# Cones, then the ECO on a copy of release 1.1's final database, the final
-# report and the GDS
-$(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+# Fan-in cones of the changed registers in the new netlist
+$(ECO_STAMPS)/cones.$(ECO_CONES_KEY): | $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+	rm -f $(ECO_STAMPS)/cones.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
+	mkdir -p $(ECO_TOP)/cones
+	$(ECO_ORFS) WORK_HOME=$(ECO_TOP)/cones run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/cones.tcl RUN_LOG_NAME_STEM=6_eco_cones \
+		ECO_SYNTH=$(ECO_TOP)/synth.v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_CONES=$(ECO_TOP)/cones.txt
+	touch $@
+
+# The ECO on a copy of release 1.1's final database, the final report and
+# the GDS
+$(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/cones.$(ECO_CONES_KEY)
 	rm -f $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/views.*
 	rm -rf $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_BUILD)/final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_BUILD)/floorplan.mk $(TOP_BUILD)/floorplan.tcl $(ECO_TOP)/
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/cones.tcl RUN_LOG_NAME_STEM=6_eco_cones \
-		ECO_SYNTH=$(ECO_TOP)/synth.v ECO_REGISTERS="$(ECO_REGISTERS)" ECO_CONES=$(ECO_TOP)/cones.txt
 	$(ECO_ORFS) $(TOP_LATE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco/functional.tcl RUN_LOG_NAME_STEM=6_eco_functional \
 		ECO_PREFIX=eco_$(ECO_NAME) ECO_CONES=$(ECO_TOP)/cones.txt \
 		ECO_CHAINS_IN=$(TOP_BUILD)/scan_chains.tsv ECO_CHAINS_OUT=$(ECO_TOP)/scan_chains.tsv \

@@ -205,6 +205,7 @@ proc common_length { a b } {
 # Chain edits are kept for the chain list
 set chain_replace {}
 set chain_after {}
+set chain_moved {}
 foreach group [lsort -unique [lmap name $added { hierarchy $name }]] {
   set members [lsort -dictionary [lmap name $added { expr { [hierarchy $name] eq $group ? $name : [continue] } }]]
   set anchor ""
@@ -258,6 +259,9 @@ foreach group [lsort -unique [lmap name $added { hierarchy $name }]] {
     $load disconnect
     $load connect $previous
     touch $previous
+    if { [$load getObjectType] eq "dbITerm" } {
+      lappend chain_moved "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"
+    }
   }
   utl::info FLW 996 "eco: [join $members] clocked and stitched at $anchor, [llength $next] chain loads moved"
 }
@@ -417,7 +421,13 @@ proc legalize { } {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # Padding is checked without, since the start cells were legalized
+  # under other padding at earlier stages
+  set_placement_padding -global -left 0 -right 0
   check_placement -verbose
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 }
 legalize
 
@@ -486,31 +496,110 @@ foreach inst $created {
 utl::info FLW 979 "eco: $rebalanced inputs moved to a nearer net of their buffer tree"
 
 # Repair of the new nets only
-# Every start cell and every net that the ECO did not create is dont_touch,
-# so slew, load and timing repair can only size the new cells and buffer
-# their nets. Setup gets a margin of 20 ps where the flow has none, because
-# these paths are judged on placement parasitics and are routed only once;
-# hold keeps the flow's 15 ps.
+# repair_design has no net list, so every start cell and every old net is
+# dont_touch while it runs, and only new nets get buffers. A start cell
+# with a pin on a new net stays free, because the resizer can't buffer in
+# front of a dont_touch load, and its size is put back afterwards.
+proc is_new_net { net } {
+  return [expr { $net ne "NULL" && ([$net getName] in $::cone_net_names
+    || [string match "*${::prefix}_net_*" [$net getName]]) }]
+}
+
+set free_cells {}
 foreach inst [$block getInsts] {
-  if { [dict exists $start_cells [$inst getName]] } {
+  if { ![dict exists $start_cells [$inst getName]] } {
+    continue
+  }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isSpecial] && [is_new_net [$iterm getNet]] } {
+      set free 1
+    }
+  }
+  if { $free } {
+    dict set free_cells [$inst getName] [$inst getMaster]
+  } else {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if { [$net getName] ni $cone_net_names && ![string match "*${prefix}_net_*" [$net getName]] } {
+  if { ![is_new_net $net] } {
     $net setDoNotTouch 1
   }
 }
+utl::info FLW 977 "eco: [dict size $free_cells] start cells on new nets left free for repair"
+
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
+set restored 0
+dict for {name master} $free_cells {
+  set inst [$block findInst $name]
+  if { [$inst getMaster] ne $master } {
+    $inst swapMaster $master
+    incr restored
+  }
+}
+utl::info FLW 976 "eco: $restored start cells resized by repair and put back"
+
+# ECO endpoints: data pins of the changed and added registers, and the scan
+# inputs that the stitch moved
+set eco_pins {}
+foreach pin $data_pins {
+  lappend eco_pins "[string map {\\ {}} [lindex $pin 0]]/D"
+}
+foreach name $added {
+  lappend eco_pins "[string map {\\ {}} $name]/SI"
+}
+foreach load $chain_moved {
+  lappend eco_pins $load
+}
+
+proc worst_path { pin corner delay } {
+  set paths [find_timing_paths -to [get_pins $pin] -corner $corner -path_delay $delay -group_path_count 1]
+  if { ![llength $paths] } {
+    return {}
+  }
+  return [lindex $paths 0]
+}
+
+# Hold at the ECO's endpoints
+# repair_timing has no endpoint list either and stops on dont_touch nets,
+# so a buffer of the kind that the flow's hold repair uses goes in front of
+# each endpoint below the flow's hold margin, up to four passes.
+set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) / 1000.0 }]
+set hold_buffers 0
+foreach pass {1 2 3 4} {
+  estimate_parasitics -placement
+  set short {}
+  foreach pin $eco_pins {
+    set path [worst_path $pin fast min]
+    if { [llength $path] && [get_property $path slack] < $hold_margin } {
+      lappend short $pin
+    }
+  }
+  if { ![llength $short] } {
+    break
+  }
+  foreach pin $short {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] - x y
+    incr count
+    set hier [hierarchy [[$iterm getInst] getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_pins $pin]] \
+      -load_pins [get_pins $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "${hier}${prefix}_hold_$count" -net_name "${hier}${prefix}_net_$count"
+    incr hold_buffers
+  }
+}
+utl::info FLW 974 "eco: $hold_buffers hold buffers at the ECO's endpoints"
+
 legalize
 global_connect
 
@@ -529,10 +618,7 @@ utl::info FLW 978 "eco: [llength $created] new cells after repair"
 
 # Timing of the changed registers on placement parasitics
 estimate_parasitics -placement
-set endpoints {}
-foreach pin $data_pins {
-  lappend endpoints [get_pins -quiet "[string map {\\ {}} [lindex $pin 0]]/D"]
-}
+set endpoints [get_pins $eco_pins]
 foreach corner {slow fast} {
   report_checks -to $endpoints -corner $corner -path_delay max -format end -group_path_count 4
   report_checks -to $endpoints -corner $corner -path_delay min -format end -group_path_count 4

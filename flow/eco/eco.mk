@@ -115,10 +115,12 @@ ECO_SIGNOFF_OUT ?= build/signoff_eco
 ECO_CHECKS_OUT ?= build/checks_eco
 ECO_HANDOFF_OUT ?= build/handoff_eco
 ECO_HANDOFF_RUN ?= $(HANDOFF_RUN)
+# --record on the first run writes the ECO top's figures to runs/signoff.csv
+ECO_SIGNOFF_ARGS ?=
 ECO_SIGNOFF_STEPS := signoff-top-eco $(TOP_CHECKS) handoff-top handoff-lane-eco
 ECO_CHECK_VARS = TOP_BUILD=$(ECO_TOP) TOP_SIGNOFF_DIR=$(ECO_SIGNOFF_OUT)/frlt_top LANE_SIGNOFF_DIR=$(LANE_SIGNOFF_DIR) \
 	CHECKS_OUT=$(ECO_CHECKS_OUT) HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_RUN=$(ECO_HANDOFF_RUN) \
-	HANDOFF_LANE_LIBS="$(HANDOFF_LANE_LIBS)" RELEASE_HANDOFF_OUT=$(HANDOFF_OUT)
+	HANDOFF_LANE_LIBS="$(HANDOFF_LANE_LIBS)" RELEASE_HANDOFF_OUT=$(HANDOFF_OUT) ECO_SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
 
 .PHONY: signoff-eco eco-signoff-steps signoff-top-eco handoff-lane-eco release-eco
 
@@ -133,7 +135,7 @@ eco-signoff-steps: signoff-top-eco checks-top handoff-top handoff-lane-eco
 signoff-top-eco: STEP_LOG = $(ECO_SIGNOFF_OUT)/frlt_top.log
 signoff-top-eco:
 	$(begin_step)
-	signoff run signoff/frlt_top_eco.toml --out $(ECO_SIGNOFF_OUT)/frlt_top 2>&1 | tee -a $(STEP_LOG)
+	signoff run signoff/frlt_top_eco.toml $(ECO_SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)/frlt_top 2>&1 | tee -a $(STEP_LOG)
 	@grep '^SIGNOFF ' $(STEP_LOG) | tail -n 1 > $(SIGNOFF_STATUS)/$@
 
 # The partition's hand-off is release 1.1's, copied beside the ECO top's

@@ -1260,6 +1260,34 @@ the trigger comes on the fourth word that has the matcher's value in the
 walked bit, so a mask bit that compares nothing fires early on any
 super-block whose words 1 to 4 don't all share that value.
 
+Release 1.2's bench, applied as a patch with the RTL change, adds the run
+``drops`` and changes one check. The drops set has 19 super-blocks. In six of
+them the lanes carry different sequence numbers as valid codewords, so the
+vote makes the lanes that are behind discard their heads together in one
+cycle. Clean super-blocks lie between, so the bench reads ``CNT_DROPPED`` and
+``ERRORS`` before and after each, and ``ERRORS`` and ``STATUS`` just after
+the first loss. The model gives every expected figure.
+
+.. table:: The drops run, counts of ``CNT_DROPPED`` in each window
+
+   ==========================================================  ===========  ===========
+   Lanes at the first vote                                     Release 1.1  Release 1.2
+   ==========================================================  ===========  ===========
+   0 and 1 lose different numbers, then 2 and 3 one more       +2           +3
+   0, 1 and 2 lose different numbers, then 3 one more          +2           +4
+   All four lose different numbers                             +1           +4
+   2 and 3 lose one number, then 0 and 1 another               +2           +2
+   0 loses the remembered number and 2 a new one, then 1 and   +1           +2
+   3 another (``ERRORS[4]`` stays clear)
+   2 and 3 lose the remembered number, then 0 and 1 a new one  +1           +1
+   (``STATUS.aligned`` stays set)
+   ==========================================================  ===========  ===========
+
+On release 1.1's RTL the run stops at its first window with ``CNT_DROPPED
+rose by 2, expected 3``. The uncorrectable pass of the errors run, whose
+check expected one drop a pass in release 1.1, now expects the model's count
+of 2, because lanes 0 and 2 lose 0x88 and 0x08 in the same cycle.
+
 Two checks of the errors run watch the lock state machine through ``STATUS``.
 After lanes 0 and 2 in turn have lost lock to four missed markers, their
 markers stay away for six more blocks. The miss count starts again at the next
@@ -1449,5 +1477,20 @@ Weaknesses
        ``CNT_DROPPED`` by 1 with ``ERRORS[4]`` unchanged. Release 1.1 counts
        nothing there. The bit of the cause (overflow, mismatch or cut) is
        still set.
-     - None. No bench run makes lanes lose different numbers in one cycle
-       and checks ``ERRORS[4]`` against ``CNT_DROPPED``.
+     - The drops run checks it with lane 0 losing the remembered number.
+       Lanes 1 and 3 never lose it alone there, since a lower lane loses the
+       same number in the same cycle, so their comparison with ``last_seq``
+       is not told apart by any run.
+   * - When two voting numbers are 128 apart, the deskew discards the heads
+       of all four lanes, failed records included. The recovery rule covers
+       lanes 1 to 127 behind, and no document states the 128 case.
+     - The uncorrectable set (0x88 against 0x08) and the drops run's
+       four-lane window rely on it, in both releases.
+     - The model does the same, so the bench agrees with the RTL. It is a
+       gap in the specification, not a miss of a run.
+   * - After a mismatch the leading lanes keep their block one block longer
+       and usually lose it as a skew overflow, so ``ERRORS[0]`` is set with
+       the skew well inside 60 characters, in both releases.
+     - Seen in the drops run at skews of 2 to 30 characters.
+     - The bench does not judge ``ERRORS[0]`` in the drops run. The number
+       lost is the same either way, so the count does not depend on it.

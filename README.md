@@ -87,7 +87,10 @@ mutant results):
 * A word-0 miscorrection does not reach `cap_err`, since word 0 never reaches the capture port.
 * An arm write in the trigger cycle or the two cycles after it keeps `trig_pulse` but clears `SEQ_STATUS` bit 9, and any
   `SEQ_CTRL` write loses a hit of the current level in the same cycle.
-* When two lanes drop different sequence numbers in the same cycle, only one is counted.
+* In release 1.1, when two lanes drop different sequence numbers in the same cycle, only one is counted. Release 1.2
+  counts each distinct number of the cycle, but the deskew still remembers one number, so a number lost again by
+  another lane in a later cycle can be counted twice, and a cycle in which lane 0 loses the remembered number and
+  another lane a new one raises `CNT_DROPPED` without setting `ERRORS[4]` (the specification, section Weaknesses).
 * A fourth waiting failed record in `frlt_rs_search` would be dropped silently; the specification argues it cannot occur.
 * The RTL top ties `scan_out` low, and the flow wires the chains.
 * The committed SDC needs the sign-off command's `sdc.tcl` for the mean clock arrival; the hand-off SDC is written from
@@ -133,6 +136,15 @@ the final database and read back in a fresh OpenSTA session, the Gray pointer an
 MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 2 hours to its views (1 h 37 min of it in detailed routing), and the sign-off steps, checks and hand-off about 35 minutes in series; signoff-run-3 took 2 h 59 min in all. `make -k signoff` runs every step and ends by naming each step that
 did not pass. Only SIGNOFF PASS counts as passed. Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a
 flow target builds for real; only `make -n signoff` is guarded.
+
+Release 1.2 is a functional ECO on release 1.1's routed top, and its RTL, bench and model changes are patches in
+`eco/drop_count/`. After `make signoff`, `make eco-drop-count` applies them to a copy of the project, synthesizes the
+copy's top, copies the changed registers' fan-in cones into release 1.1's final database, removes the gates that no
+longer drive anything, places the new cells with every other cell locked, reroutes only the nets whose pins changed
+and writes the GDS and views (`flow/eco/`). `make signoff-eco` then runs `signoff run signoff/frlt_top_eco.toml`,
+the top's own checks and its hand-off on that layout, into `build/signoff_eco/`, `build/checks_eco/` and
+`build/handoff_eco/`, and `make release-eco` runs the release bars. `make test-eco` runs the patched copy's model
+self-test, four-state simulation and the sign-off command's function checks. The partition is release 1.1's.
 
 ## Tools the project needs
 

@@ -1380,6 +1380,14 @@ design, and the mutant check simulates a flattened netlist in which the
 partitions' ports no longer exist. The first two are caught by the partition
 bench at the partition's own ports (see `Partition testbench`_).
 
+On release 1.2's patched copy (``make test-eco``) the top's run catches the
+same 28 of 30 and 19 of 20, and the same three mutants survive. Two of the
+drawn mutants lie in the drop count (``dropped`` stuck at 0, and bit 5 of
+lane 2's lost number stuck at 0 in its comparison with ``last_seq``), and the
+drops run catches both. The second survived the drops set's first version,
+whose numbers did not tell bit 5 apart, and the set was moved to 0x60 to 0x72
+with a window in which two lanes lose the remembered number.
+
 Weaknesses
 ----------
 

@@ -644,6 +644,21 @@ puts $stream [join [lsort $rerouted] \n]
 close $stream
 global_route -end_incremental
 
+# The router routes every net that has guides and rips up its old wires, so
+# only the rerouted nets keep theirs. Every other wire stays as it is.
+set rerouted_set {}
+foreach name $rerouted {
+  dict set rerouted_set $name 1
+}
+set cleared 0
+foreach net [$block getNets] {
+  if { ![dict exists $rerouted_set [$net getName]] && [llength [$net getGuides]] } {
+    $net clearGuides
+    incr cleared
+  }
+}
+utl::info FLW 973 "eco: guides cleared on $cleared nets that keep their wires"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

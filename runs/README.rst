@@ -250,3 +250,13 @@ the cause and the fix of each.
      - 0
      - 9,559, 892, 415, 2, 0 after passes 0 to 4
      - 1,817.1 partition, 5,116.9 top (cell area)
+   * - signoff-run-4
+     - 6c454e8, 14 threads
+     - frlt_lane and frlt_top
+     - release 1.1 rebuilt by make signoff from a fresh clone, all 16 steps passed (3 h 19 min, sharing the machine); base of eco-run-1
+     - sign-off: +37.2 partition, +9.46 top (func SS)
+     - 0
+     - sign-off: +13.6 partition, +5.01 top (shift FF)
+     - 0
+     - 9,559, 892, 415, 2, 0 after passes 0 to 4
+     - 1,817.1 partition, 5,116.9 top (cell area)

@@ -260,3 +260,23 @@ the cause and the fix of each.
      - 0
      - 9,559, 892, 415, 2, 0 after passes 0 to 4
      - 1,817.1 partition, 5,116.9 top (cell area)
+   * - eco-run-1, first layout attempt
+     - 1226955, 8 threads, on signoff-run-4's top
+     - frlt_top, release 1.2 ECO
+     - cones placed and repaired; detailed routing stopped after 20 min, since it was routing every net again
+     - +23.7 at the ECO's endpoints (placement parasitics)
+     - 0
+     - +26.4 at the ECO's endpoints
+     - not run
+     - 2,100 at 30% of pass 0 (as a full route)
+     - 247 cells added, 99 removed
+   * - eco-run-1
+     - 7ca6ac2, 12 threads, on signoff-run-4's top
+     - frlt_top, release 1.2 ECO
+     - cones placed and repaired, guides kept on the 360 rerouted nets only; detailed routing not converged at landing, no final database
+     - +23.7 at the ECO's endpoints (placement parasitics)
+     - 0
+     - +26.4 at the ECO's endpoints
+     - not run
+     - 5,840 after pass 0, 3,795 at 90% of pass 1
+     - 247 cells added, 99 removed

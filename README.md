@@ -15,16 +15,28 @@ PLL keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pair
 spread over the band at a placement density of 0.28. Power straps are hidden. Run signoff-run-3, final database after
 the ECO stage, commit 6bad800 (the picture is byte for byte the one that signoff-run-2 drew).*
 
-**Status.** Signed off. signoff-run-3 ran `make signoff` from a fresh clone of commit 6bad800 into an empty build
-folder, on 14 threads, in one go and untouched: both levels to GDS, the top's ECO stage, `signoff run` at both levels
-(SIGNOFF PASS, partition 28 checks, top 30), every own check on the routed layouts (the clock trees at every corner and
-mode, flat timing of the top with its four partitions in both modes at SS and FF, the partition pin skew in shift, the
-trigger latency, the Gray pointers, scan shift, the SLVT share, the floorplan and channels) and the hand-off of both
-levels. All 16 steps passed in 2 h 59 min, and `signoff/pending` is empty. Its figures equal signoff-run-2's, since the
-flow repeats exactly at a fixed thread count. The release runs (`--release`) of both levels followed on the same build
-at commit 7321151, which only empties the pending list (SIGNOFF PASS at both levels, 28 and 30 checks). This is release 1.1 (tag v1.1, at commit
-7321151); release 1.0 (tag v1.0) stays as recorded in runs/signoff-run-1.rst. The RTL has ten matchers and RTL freeze stands at commit 8ac21ba. The run record is
-runs/signoff-run-3.rst. What stays open is the list of weaknesses below, none of which fails a check.
+**Status.** Release 1.1 is the signed-off design. signoff-run-3 ran `make signoff` from a fresh clone of commit 6bad800
+into an empty build folder, on 14 threads, in one go and untouched: both levels to GDS, the top's ECO stage, `signoff
+run` at both levels (SIGNOFF PASS, partition 28 checks, top 30), every own check on the routed layouts (the clock trees
+at every corner and mode, flat timing of the top with its four partitions in both modes at SS and FF, the partition pin
+skew in shift, the trigger latency, the Gray pointers, scan shift, the SLVT share, the floorplan and channels) and the
+hand-off of both levels. All 16 steps passed in 2 h 59 min. The release runs (`--release`) of both levels followed on
+the same build at commit 7321151, which only empties the pending list (SIGNOFF PASS at both levels, 28 and 30 checks).
+This is release 1.1 (tag v1.1, at commit 7321151); release 1.0 (tag v1.0) stays as recorded in runs/signoff-run-1.rst.
+signoff-run-4 rebuilt it from a fresh clone of commit 6c454e8, which adds only the locked outline goal: all 16 steps
+passed again with the same figures (runs/signoff-run-4.rst). The RTL has ten matchers and RTL freeze stands at commit
+8ac21ba.
+
+Release 1.2 is a functional ECO on release 1.1's routed top: `CNT_DROPPED` counts every distinct sequence number lost
+in a cycle, up to four, instead of the lowest-numbered lane's alone. It is **not signed off**. Its RTL, bench and model
+patches pass the sign-off command's lock, design, bench, coverage and mutant checks on the patched copy (`make
+test-eco`, 28 of 30 and 19 of 20 mutants), and the new drops run fails on release 1.1's RTL. Its layout (eco-run-1, on
+signoff-run-4's top) placed and repaired the 247 new cells and removed 99, but its detailed routing, which works over
+the whole die in every pass, had not converged when this release was landed, so there is no final database, and every
+check that needs one stands in `signoff/pending` under `frlt_top_eco`. No tag v1.2 was made. The run record is
+runs/eco-run-1.rst.
+
+What else stays open is the list of weaknesses below, none of which fails a check of release 1.1.
 
 ## Targets and measured results
 
@@ -59,6 +71,12 @@ checks, except where a row names another run.
 | The top's surviving mutants (partition bench, `make test`) | a test that catches each | 3 of 3: two by the partition bench at its ports; the inverted rclk mux by flat timing on a netlist copy, at no port | make test; signoff-run-3 netlist | met, outside the sign-off count |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-3 bench | met |
 | Starting utilization | 54% partition, 52% top | 53.8%, 52.0% | floorplans of signoff-run-1 | met |
+| `make signoff` again, from a fresh clone | every step passes | all 16 steps passed, figures as signoff-run-3's | signoff-run-4, 6c454e8 | met |
+| Release 1.2 function checks (sign-off, on the patched RTL) | pass, mutant bars 85% and 70% | lock, design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 28 of 30 and 19 of 20 | `make test-eco` at 4b7b10d | met |
+| Release 1.2 drops run | fails on release 1.1's RTL, passes on 1.2's | fails on 1.1 (`CNT_DROPPED rose by 2, expected 3`), passes on 1.2 | `make test-eco` and bench runs of both RTLs | met |
+| Release 1.2 ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 320, 130, 0, 0, 700 | before routing, by the ECO script's own count: 247, 99, 0, 0, 360 (not measured by the frozen check) | eco-run-1 | open |
+| Release 1.2 sign-off, top (`signoff/frlt_top_eco.toml`) | SIGNOFF PASS | not run: detailed routing of the ECO had not converged, so there is no final database | eco-run-1 | open |
+| Release 1.2 timing, own checks and hand-off | no negative slack, every own check | not run; at the ECO's endpoints on placement parasitics +23.7 ps setup (SS), +26.4 ps hold (FF) | eco-run-1 | open |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
 the SRAMs' 5 mW each in the power (74.2 mW) and the drop. At ten matchers the partition holds 14,830 placed cells and
@@ -145,6 +163,8 @@ and writes the GDS and views (`flow/eco/`). `make signoff-eco` then runs `signof
 the top's own checks and its hand-off on that layout, into `build/signoff_eco/`, `build/checks_eco/` and
 `build/handoff_eco/`, and `make release-eco` runs the release bars. `make test-eco` runs the patched copy's model
 self-test, four-state simulation and the sign-off command's function checks. The partition is release 1.1's.
+`make test-eco` stays out of `make test` and CI: it took 25 minutes on two cores of a busy machine, and `make test`
+already takes 14 of CI's 20-minute aim.
 
 ## Tools the project needs
 

@@ -273,10 +273,10 @@ the cause and the fix of each.
    * - eco-run-1
      - 7ca6ac2, 12 threads, on signoff-run-4's top
      - frlt_top, release 1.2 ECO
-     - cones placed and repaired, guides kept on the 360 rerouted nets only; detailed routing not converged at landing, no final database
+     - cones placed and repaired, guides kept on the 360 rerouted nets only; detailed routing did not converge and was stopped, no final database
      - +23.7 at the ECO's endpoints (placement parasitics)
      - 0
      - +26.4 at the ECO's endpoints
      - not run
-     - 5,840 after pass 0, 3,795 at 90% of pass 1
+     - 5,840 and 3,034 after passes 0 and 1 (M1 and M2 spacing not falling); stopped in pass 2
      - 247 cells added, 99 removed

@@ -144,3 +144,47 @@ Detailed routing keeps the held wires but still works over the whole die in
 every pass, because each pass checks every region. Its first pass took 29 min
 42 s and left 5,840 violations (spacing and shorts on M1 to M6), and the wire
 grew from 370,371 um to 378,859 um.
+The second pass took 32 min 19 s and left 3,034. Shorts fell from 1,384 to
+73, but metal spacing on M1 stayed at 1,169 and on M2 fell only from 1,728 to
+1,676. No signal is routed on M1, and the router may not move the held
+wires, so we read those as conflicts between the held wires and the cells'
+pins as this session's pin access sees them, which later passes can't clear.
+We did not confirm that reading marker by marker. The run was stopped at
+03:15 in its third pass, to leave the machine to the test command before the
+release was landed.
+
+==============================  ===================  ===========================
+Figure                          Release 1.1          Release 1.2 (eco-run-1)
+==============================  ===================  ===========================
+Worst setup                     +9.46 ps (sign-off,  +23.7 ps at the ECO's
+                                func SS)             endpoints, placement
+                                                     parasitics; not signed off
+Worst hold                      +5.01 ps (sign-off,  +26.4 ps at the ECO's
+                                shift FF)            endpoints, placement
+                                                     parasitics; not signed off
+Top cells (placed, own)         34,439               34,439 + 247 - 99 = 34,587
+                                                     before routing
+Synthesized top cells           21,241               21,407
+Router violations               0                    3,034 after pass 1
+==============================  ===================  ===========================
+
+Run times: synthesis of the patched copy 1.5 min, cone extraction 12 s,
+placement and repair under 3 min, detailed routing stopped after 66 min.
+
+What stays open
+===============
+
+Release 1.2 is not signed off, and release 1.1 stays the signed-off design.
+Every sign-off check that needs the ECO's final database stands in
+``signoff/pending`` under ``frlt_top_eco``, so do the own checks, the hand-off
+views, the layout picture with the changed cells marked and the worst-path
+excerpts, none of which exists yet. The ECO's goals were not measured by the
+frozen check on a final layout. The figures above, 247 added, 99 removed,
+none moved or resized and 360 nets to route, are the script's own count.
+
+The next attempt keeps the held wiring out of the router's reach, as a
+metal-only ECO does: in a scratch session the held nets become special nets
+with their shapes as special wiring, the 360 nets are routed there, and their
+wiring is spliced back. The first step is to confirm on this build that the
+M1 and M2 spacing markers involve held wires, since the fix rests on it.
+

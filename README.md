@@ -32,7 +32,8 @@ in a cycle, up to four, instead of the lowest-numbered lane's alone. It is **not
 patches pass the sign-off command's lock, design, bench, coverage and mutant checks on the patched copy (`make
 test-eco`, 28 of 30 and 19 of 20 mutants), and the new drops run fails on release 1.1's RTL. Its layout (eco-run-1, on
 signoff-run-4's top) placed and repaired the 247 new cells and removed 99, but its detailed routing, which works over
-the whole die in every pass, had not converged when this release was landed, so there is no final database, and every
+the whole die in every pass, did not converge (3,034 violations after its second pass, with M1 and M2 spacing
+markers not falling) and was stopped, so there is no final database, and every
 check that needs one stands in `signoff/pending` under `frlt_top_eco`. No tag v1.2 was made. The run record is
 runs/eco-run-1.rst.
 
@@ -75,7 +76,7 @@ checks, except where a row names another run.
 | Release 1.2 function checks (sign-off, on the patched RTL) | pass, mutant bars 85% and 70% | lock, design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 28 of 30 and 19 of 20 | `make test-eco` at 4b7b10d | met |
 | Release 1.2 drops run | fails on release 1.1's RTL, passes on 1.2's | fails on 1.1 (`CNT_DROPPED rose by 2, expected 3`), passes on 1.2 | `make test-eco` and bench runs of both RTLs | met |
 | Release 1.2 ECO goals (cells added, removed, moved, resized; nets rerouted) | at most 320, 130, 0, 0, 700 | before routing, by the ECO script's own count: 247, 99, 0, 0, 360 (not measured by the frozen check) | eco-run-1 | open |
-| Release 1.2 sign-off, top (`signoff/frlt_top_eco.toml`) | SIGNOFF PASS | not run: detailed routing of the ECO had not converged, so there is no final database | eco-run-1 | open |
+| Release 1.2 sign-off, top (`signoff/frlt_top_eco.toml`) | SIGNOFF PASS | not run: detailed routing of the ECO did not converge (3,034 violations after two passes), so there is no final database | eco-run-1 | open |
 | Release 1.2 timing, own checks and hand-off | no negative slack, every own check | not run; at the ECO's endpoints on placement parasitics +23.7 ps setup (SS), +26.4 ps hold (FF) | eco-run-1 | open |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and

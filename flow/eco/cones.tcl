@@ -1,10 +1,4 @@
 # Fan-in cones of the changed registers in the resynthesized top
-#
-# The netlist is linked as the flow links it, so instance names match the
-# routed database's. Each cone runs back from a register's D pin to the
-# registers, macros and ports that feed it. A cone net is written as the
-# driving register's pin or port, because the database names its nets
-# differently.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,6 +7,9 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+# Linked as the flow links it, so that instance names match the routed
+# database's. Net names don't, so a cone's inputs are written as the pins or
+# ports that drive them.
 read_verilog $::env(ECO_SYNTH)
 link_design {*}[hier_options] $::env(DESIGN_NAME)
 

@@ -1,10 +1,4 @@
-# Functional ECO on the signed-off top (release 1.2 on release 1.1)
-#
-# Release 1.1's RTL, bench, constraints and scripts stay as they are. The
-# patches in eco/drop_count/ are applied to a copy of the project, whose top
-# is synthesized again. The ECO then runs on release 1.1's final top
-# database, which make signoff builds first, and the partition is taken as
-# release 1.1 left it.
+# Functional ECO of release 1.2 on release 1.1's routed top
 
 ECO_NAME := drop_count
 ECO_BUILD := $(BUILD)/eco_$(ECO_NAME)

@@ -1,12 +1,4 @@
 # Functional ECO on the routed top
-#
-# The changed registers get their fan-in cones from the resynthesized
-# netlist (cones.tcl), registers that the new netlist lacks are removed, and
-# gates that then drive nothing are swept. New cells are placed with every
-# other cell locked, and only the nets whose pins changed are routed again.
-# Added registers are scan flops, stitched into the chain of the register
-# that they replace, or else behind the register of their unit whose name is
-# closest to theirs.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_1_fill.sdc
@@ -169,6 +161,8 @@ foreach pin $data_pins {
 }
 
 # Scan, clock and enable of the added registers
+# An added register takes the chain place of the register that it replaces,
+# or else follows the register of its unit whose name is closest to its own.
 # A chain load is an SI pin or a buffer that leads to one, or a scan output
 proc chain_loads { net } {
   set loads {}

@@ -160,7 +160,8 @@ Release 1.2 is a functional ECO on release 1.1's routed top, and its RTL, bench 
 `eco/drop_count/`. After `make signoff`, `make eco-drop-count` applies them to a copy of the project, synthesizes the
 copy's top, copies the changed registers' fan-in cones into release 1.1's final database, removes the gates that no
 longer drive anything, places the new cells with every other cell locked, reroutes only the nets whose pins changed
-and writes the GDS and views (`flow/eco/`). `make signoff-eco` then runs `signoff run signoff/frlt_top_eco.toml`,
+and writes the GDS and views (`flow/eco/`). Its routing step did not converge in eco-run-1, so the stages after it
+have not yet run on a real ECO layout. `make signoff-eco` then runs `signoff run signoff/frlt_top_eco.toml`,
 the top's own checks and its hand-off on that layout, into `build/signoff_eco/`, `build/checks_eco/` and
 `build/handoff_eco/`, and `make release-eco` runs the release bars. `make test-eco` runs the patched copy's model
 self-test, four-state simulation and the sign-off command's function checks. The partition is release 1.1's.

@@ -149,7 +149,10 @@ The second pass took 32 min 19 s and left 3,034. Shorts fell from 1,384 to
 1,676. No signal is routed on M1, and the router may not move the held
 wires, so we read those as conflicts between the held wires and the cells'
 pins as this session's pin access sees them, which later passes can't clear.
-We did not confirm that reading marker by marker. The run was stopped at
+We did not confirm that reading marker by marker: a rerun of the layout at
+10 threads, meant to write the router's marker report after two passes,
+reproduced the first pass exactly (5,840 violations) and was stopped in its
+second pass before the report was written, to land the release. The run was stopped at
 03:15 in its third pass, to leave the machine to the test command before the
 release was landed.
 

@@ -114,7 +114,8 @@
    "+test=skew",
    "+test=resets",
    "+test=ahb",
-   "+test=trigger"
+   "+test=trigger",
+   "+test=drops"
   ]
  },
  "spec": "doc/plan.rst",

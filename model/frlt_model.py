@@ -298,6 +298,64 @@ def capture_words(lane_bytes, failed, marked=()):
     return result
 
 
+# Deskew vote and drop count
+
+
+def deskew_vote(heads):
+    """Vote on the four head blocks, each given as (sequence number, votes).
+
+    Returns (agree, discard), discard being the lanes that drop their heads when the voting lanes
+    disagree. A voting lane that another voting lane leads by 1 to 127 discards. When the voting
+    numbers disagree and none is behind another, as with two numbers 128 apart, every lane
+    discards, the failed lanes included.
+    """
+    voting = [lane for lane, (_, votes) in enumerate(heads) if votes]
+    behind = set()
+    agree = True
+    for k in voting:
+        for m in voting:
+            distance = (heads[m][0] - heads[k][0]) & 0xFF
+            if distance:
+                agree = False
+                if distance < 0x80:
+                    behind.add(k)
+    if agree:
+        return True, []
+    return False, sorted(behind) if behind else list(range(LANES))
+
+
+class DropCounter:
+    """CNT_DROPPED and the remembered sequence number.
+
+    Release 1.1 adds 1 when the lowest-numbered losing lane's number differs from the remembered
+    one. Release 1.2 adds the number of distinct lost numbers that differ from it. In both, that
+    first lane's number decides the drop (ERRORS[4], STATUS.aligned) and is then remembered.
+    """
+
+    def __init__(self, release="1.2"):
+        assert release in ("1.1", "1.2")
+        self.release = release
+        self.remembered = None
+        self.count = 0
+
+    def deliver(self, sequence):
+        self.remembered = sequence & 0xFF
+
+    def lose(self, lost):
+        """Numbers lost in one cycle, lowest-numbered lane first; returns (step, dropped)."""
+        if not lost:
+            return 0, False
+        dropped = lost[0] != self.remembered
+        if self.release == "1.1":
+            step = int(dropped)
+        else:
+            step = len({number for number in lost if number != self.remembered})
+        if dropped:
+            self.remembered = lost[0]
+        self.count += step
+        return step, dropped
+
+
 # Register file
 
 ID_VALUE = 0x46524C54

@@ -28,8 +28,15 @@ The lines after that are operations for the bench:
     0x20  register, parameter = access (0 RO, 1 RW, 2 W1C, 3 matcher), data = address [127:96],
           reset value [95:64], implemented bits [63:32]
     0x30  super-block data[15:0] is never delivered (its lanes disagree on the sequence number)
+    0x31  drop window, parameter = CNT_DROPPED rise: from the gap after super-block data[7:0] to
+          the gap after data[23:16], with the first loss after data[15:8]. data[28:24] is
+          ERRORS[4:0] at the end, and data[36:32] and data[40] are ERRORS[4:0] and
+          STATUS.aligned between the first loss and the next loss or delivery. ERRORS[0] is
+          not predicted
+    0x32  CNT_DROPPED rise in one pass, data[15:0]
 
-Offsets count delivered super-blocks from the scenario's first one. Errors that a set carries
+Drop lines come from the model of the deskew's vote and release 1.2's drop count, run over
+repeated passes of the set with the lanes in step. Offsets count delivered super-blocks from the scenario's first one. Errors that a set carries
 are already in its lane words. In the uncorrectable set, codewords with three or more byte
 errors use only patterns that no two-error correction explains. The miscorrected set holds the
 others, which a bounded-distance decoder takes for another codeword, and expect.hex carries the
@@ -219,6 +226,96 @@ def received_superblock(superblock):
     return [fm.receive_block(block.words(), block.seed)[1] for block in superblock.lanes]
 
 
+# Vote and drop count over repeated passes
+
+
+def deskew_events(superblocks, passes=3):
+    """Decisions of the deskew, in order: ("deliver", index, None) or ("lose", dropped, step, failed).
+
+    Each lane moves on from its head when it discards it or when the super-block is read. The
+    delivered index is the one of lane 0's block, and a loss also reports whether a record of the
+    lost heads failed.
+    """
+    count = len(superblocks)
+    heads = []
+    for superblock in superblocks:
+        row = []
+        for block in superblock.lanes:
+            record, data, _ = fm.receive_block_flags(block.words(), block.seed)
+            row.append((data[1], record != 3))
+        heads.append(row)
+    counter = fm.DropCounter("1.2")
+    position = [0] * fm.LANES
+    events = []
+    while min(position) < passes * count:
+        lane_heads = [heads[position[lane] % count][lane] for lane in range(fm.LANES)]
+        agree, discard = fm.deskew_vote(lane_heads)
+        if agree:
+            voting = [sequence for sequence, votes in lane_heads if votes]
+            counter.deliver(voting[0] if voting else lane_heads[0][0])
+            events.append(("deliver", position[0]))
+            position = [index + 1 for index in position]
+        else:
+            step, dropped = counter.lose([lane_heads[lane][0] for lane in discard])
+            events.append(("lose", step, dropped))
+            for lane in discard:
+                position[lane] += 1
+        assert len(events) < 4 * passes * count, "the lanes never meet again"
+    return events
+
+
+def drop_lines(superblocks):
+    """Info lines of the last full pass: never-delivered super-blocks, drop windows and the pass total.
+
+    A window runs from the second delivery before a group of losses to the first delivery that a
+    loss does not follow. ERRORS has the mismatch bit for every loss, the drop bit when one of
+    them raised the drop, and the failed-record bit for records of the blocks from the first loss
+    on. The lanes that lead a vote keep their heads for one block more, and with a late lane
+    elsewhere they may overwrite them before the next vote. That loses the same number, so only
+    ERRORS[0] is left open.
+    """
+    count = len(superblocks)
+    events = deskew_events(superblocks)
+    deliveries = [i for i, event in enumerate(events) if event[0] == "deliver"]
+    last = [i for i in deliveries if events[i][1] % count == count - 1]
+    start, end = last[-3], last[-2]
+
+    delivered = {events[i][1] % count for i in deliveries if start < i <= end}
+    lines = [info_line(0x30, 0, k) for k in range(count) if k not in delivered]
+    total = 0
+    i = start + 1
+    while i <= end:
+        if events[i][0] != "lose":
+            i += 1
+            continue
+        before = [d for d in deliveries if d < i]
+        opened, probe = events[before[-2]][1] % count, events[before[-1]][1] % count
+        rise = 0
+        errors = 0
+        aligned = 0 if events[i][2] else 1
+        first = 0x02 | (0 if aligned else 0x10)
+        if any(fm.receive_block_flags(block.words(), block.seed)[0] == 3 for block in superblocks[(probe + 1) % count].lanes):
+            first |= 0x08
+        while events[i][0] == "lose" or events[i + 1][0] == "lose":
+            if events[i][0] == "lose":
+                rise += events[i][1]
+                errors |= 0x02 | (0x10 if events[i][2] else 0)
+            i += 1
+        closed = events[i][1] % count
+        k = (probe + 1) % count
+        while True:
+            if any(fm.receive_block_flags(block.words(), block.seed)[0] == 3 for block in superblocks[k].lanes):
+                errors |= 0x08
+            if k == closed:
+                break
+            k = (k + 1) % count
+        lines.append(info_line(0x31, rise, opened | (probe << 8) | (closed << 16) | (errors << 24) | (first << 32)
+                               | (aligned << 40)))
+        total += rise
+    lines.append(info_line(0x32, 0, total))
+    return lines
+
+
 # Files
 
 
@@ -316,10 +413,62 @@ def case_uncorrectable(folder):
     payload = mismatched.plain[4:252]
     superblocks[MISMATCHED].lanes[2] = fm.LaneBlock((0x80 + MISMATCHED + 0x80) & 0xFF,
                                                     lane_map(superblocks[MISMATCHED].map_bits, 2), payload, seeds[2])
-    write_case(folder, superblocks, 0x80, seeds, [info_line(0x30, 0, MISMATCHED)])
+    lines = [line for line in drop_lines(superblocks) if line >> 136 != 0x31]
+    assert lines[0] == info_line(0x30, 0, MISMATCHED), lines
+    write_case(folder, superblocks, 0x80, seeds, lines)
 
 
 MISMATCHED = 8
+
+
+def case_drops(folder):
+    """Super-blocks whose lanes carry different sequence numbers, with clean ones between.
+
+    In one vote, 2, 3 or 4 lanes lose different numbers, two lanes lose the same one, the
+    lowest-numbered losing lane loses the remembered number while another lane loses a new one,
+    or two lanes lose the remembered number alone. The numbers have bits 5 and 6 set, so that
+    the remembered ones test those bits of the compare.
+    """
+    rng = Rng(505)
+    seeds = fm.RESET_SEEDS
+    count = 19
+    base = 0x60
+    superblocks = traffic(rng, count, base, seeds)
+
+    def renumber(k, lane, sequence):
+        superblock = superblocks[k]
+        payload = superblock.lanes[lane].plain[4:252]
+        superblock.lanes[lane] = fm.LaneBlock(sequence & 0xFF, lane_map(superblock.map_bits, lane), payload,
+                                              seeds[lane])
+
+    # lanes 0 and 1 behind by 20 and 10, then lanes 2 and 3 behind together
+    renumber(1, 0, base + 1 - 20)
+    renumber(1, 1, base + 1 - 10)
+
+    # lanes 0 to 2 behind by 30, 20 and 10
+    for lane in range(3):
+        renumber(4, lane, base + 4 - 30 + 10 * lane)
+
+    # two voting lanes 128 apart and two failed lanes with numbers of their own
+    renumber(7, 1, base + 7 + 0x80)
+    renumber(7, 2, base + 7 - 10)
+    renumber(7, 3, base + 7 - 20)
+    for lane in (2, 3):
+        uncorrectable_errors(rng, superblocks[7].lanes[lane], 3)
+
+    # lanes 2 and 3 behind with one number
+    renumber(10, 2, base + 10 - 10)
+    renumber(10, 3, base + 10 - 10)
+
+    # lane 0 repeats the remembered number 12 and lane 2 is behind by 5
+    renumber(13, 0, base + 12)
+    renumber(13, 2, base + 13 - 5)
+
+    # lanes 2 and 3 repeat the remembered number 15
+    renumber(16, 2, base + 15)
+    renumber(16, 3, base + 15)
+
+    write_case(folder, superblocks, base, seeds, drop_lines(superblocks))
 
 
 def case_near_marker(folder):
@@ -614,6 +763,7 @@ SETS = {
     "clean": case_clean,
     "workload": case_workload,
     "uncorrectable": case_uncorrectable,
+    "drops": case_drops,
     "miscorrected": case_miscorrected,
     "near_marker": case_near_marker,
     "trigger": case_trigger,

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Self-test of the reference model: code table, RS encoder against the decoder, scrambler."""
+"""Self-test of the reference model: code table, RS encoder against the decoder, scrambler, drop count."""
 
 import random
 import sys
@@ -136,6 +136,37 @@ def check_sequencer():
     assert sequencer.step(0x11) is None
 
 
+def check_drop_count():
+    # lanes 1 and 2 lose 17 and 18 with 16 remembered, then lane 3 loses 18
+    for release, first, total in (("1.1", 1, 2), ("1.2", 2, 3)):
+        counter = fm.DropCounter(release)
+        counter.deliver(16)
+        assert counter.lose([17, 18]) == (first, True)
+        assert counter.remembered == 17
+        assert counter.lose([18]) == (1, True)
+        assert counter.count == total, (release, counter.count)
+
+    # lanes 0 and 3 lose 17 and 19 with 17 remembered: counted in 1.2 without a drop
+    for release, step in (("1.1", 0), ("1.2", 1)):
+        counter = fm.DropCounter(release)
+        counter.deliver(17)
+        assert counter.lose([17, 19]) == (step, False)
+        assert counter.remembered == 17
+
+    # one number lost by several lanes counts once, and nothing is remembered after reset
+    counter = fm.DropCounter("1.2")
+    assert counter.lose([5, 5, 9, 5]) == (2, True)
+    assert counter.lose([]) == (0, False)
+    assert counter.lose([3, 4, 6, 7]) == (4, True)
+
+    # vote: lanes behind the newest discard, failed lanes don't vote, 128 apart discards all
+    assert fm.deskew_vote([(9, True)] * 4) == (True, [])
+    assert fm.deskew_vote([(5, True), (7, True), (9, True), (9, True)]) == (False, [0, 1])
+    assert fm.deskew_vote([(5, True), (9, False), (9, True), (2, False)]) == (False, [0])
+    assert fm.deskew_vote([(0x47, True), (0xC7, True), (1, False), (2, False)]) == (False, [0, 1, 2, 3])
+    assert fm.deskew_vote([(1, False), (2, False), (3, False), (4, False)]) == (True, [])
+
+
 def main():
     rng = random.Random(1)
     check_code_table()
@@ -144,6 +175,7 @@ def main():
     check_block(rng)
     check_flags(rng)
     check_sequencer()
+    check_drop_count()
     print("model self-test passed")
     return 0
 

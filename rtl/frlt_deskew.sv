@@ -30,6 +30,7 @@ module frlt_deskew (
 
   output logic            delivered,
   output logic            dropped,
+  output logic [2:0]      drop_count,
   output logic            mismatch
 );
 
@@ -166,7 +167,8 @@ module frlt_deskew (
   end
 
   // Drop count, one cycle behind the events: a super-block is counted once
-  // however many lanes lose it, by remembering the last sequence number seen
+  // however many lanes lose it, by remembering the last sequence number seen.
+  // dropped sets the error bit, and drop_count gives the counter's step.
   logic [3:0]      drop_event;
   logic [3:0][7:0] drop_seq;
   logic            start_q;
@@ -205,17 +207,35 @@ module frlt_deskew (
 
   assign drop_new = (|drop_event) & (~last_seq_valid | (drop_first_seq != last_seq));
 
+  // Distinct lost sequence numbers of one cycle. A lane's number counts
+  // unless a lower-numbered lane lost the same number in this cycle, or it
+  // equals the last number counted or delivered.
+  logic [3:0] drop_distinct;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      drop_distinct[k] = drop_event[k] & (~last_seq_valid | (drop_seq[k] != last_seq));
+      for (int j = 0; j < k; j++) begin
+        if (drop_event[j] && drop_seq[j] == drop_seq[k]) begin
+          drop_distinct[k] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_seq_valid <= 1'b0;
       last_seq       <= '0;
       delivered      <= 1'b0;
       dropped        <= 1'b0;
+      drop_count     <= '0;
       mismatch       <= 1'b0;
     end else begin
-      delivered <= start_q;
-      dropped   <= drop_new;
-      mismatch  <= decide & ~agree_v;
+      delivered  <= start_q;
+      dropped    <= drop_new;
+      drop_count <= 3'($countones(drop_distinct));
+      mismatch   <= decide & ~agree_v;
       if (start_q) begin
         last_seq_valid <= 1'b1;
         last_seq       <= start_seq_q;

@@ -47,7 +47,8 @@ module frlt_regs #(
   input  logic [3:0]                     record_corrected,
   input  logic [3:0]                     record_failed,
   input  logic                           delivered,
-  input  logic                           dropped
+  input  logic                           dropped,
+  input  logic [2:0]                     drop_count
 );
 
   // Register words, one-hot decoded
@@ -275,7 +276,7 @@ module frlt_regs #(
   endfunction
 
   logic        delivered_q;
-  logic        dropped_q;
+  logic [2:0]  drop_count_q;
   logic [2:0]  corrected_q;
   logic [2:0]  failed_q;
   logic [31:0] count_delivered;
@@ -285,15 +286,15 @@ module frlt_regs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delivered_q <= 1'b0;
-      dropped_q   <= 1'b0;
-      corrected_q <= '0;
-      failed_q    <= '0;
+      delivered_q  <= 1'b0;
+      drop_count_q <= '0;
+      corrected_q  <= '0;
+      failed_q     <= '0;
     end else begin
-      delivered_q <= delivered;
-      dropped_q   <= dropped;
-      corrected_q <= 3'($countones(record_corrected));
-      failed_q    <= 3'($countones(record_failed));
+      delivered_q  <= delivered;
+      drop_count_q <= drop_count;
+      corrected_q  <= 3'($countones(record_corrected));
+      failed_q     <= 3'($countones(record_failed));
     end
   end
 
@@ -305,7 +306,7 @@ module frlt_regs #(
       count_failed    <= '0;
     end else begin
       count_delivered <= add_small(count_delivered, {2'd0, delivered_q});
-      count_dropped   <= add_small(count_dropped, {2'd0, dropped_q});
+      count_dropped   <= add_small(count_dropped, drop_count_q);
       count_corrected <= add_small(count_corrected, corrected_q);
       count_failed    <= add_small(count_failed, failed_q);
     end

@@ -153,6 +153,7 @@ module frlt_top #(
   logic [3:0]           lane_fail_e2;
   logic                 delivered;
   logic                 dropped;
+  logic [2:0]           drop_count;
   logic                 mismatch;
 
   // Merge, parse, match
@@ -664,6 +665,7 @@ module frlt_top #(
     .read_half_s       (read_half_s),
     .delivered         (delivered),
     .dropped           (dropped),
+    .drop_count        (drop_count),
     .mismatch          (mismatch)
   );
 
@@ -762,7 +764,8 @@ module frlt_top #(
     .record_corrected (record_corrected),
     .record_failed    (record_failed),
     .delivered        (delivered),
-    .dropped          (dropped)
+    .dropped          (dropped),
+    .drop_count       (drop_count)
   );
 
   frlt_ahb u_ahb (

@@ -153,8 +153,9 @@ module frlt_align (
   logic [8:0] invalid_after_slot1;
   logic too_many_invalid;
 
+  // A marker sighting in the hunt starts a new window with the sighting word
   assign locked = (state != SEARCH);
-  assign window_start = (word_count == 6'd0);
+  assign window_start = (word_count == 6'd0) || (state == HUNT && marker_at != 4'd0);
   assign boundary_slot0 = window_start && !(state == FRAMED && swap);
   assign boundary_slot1 = window_start && (state == FRAMED && swap);
   assign invalid_after_slot0 = (boundary_slot0 ? 9'd0 : invalid_count) + {8'd0, locked & ~slot0_valid};

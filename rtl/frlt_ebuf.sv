@@ -2,7 +2,8 @@
 // Eight entries of flops are written in rclk and read in core_clk under 4-bit Gray pointers, and only the
 // pointers pass through synchronizers. The buffer is reset as one unit, with each side's reset synchronized
 // into the other domain and both pointers held at zero while either is active. A block that a lane reset
-// cuts short, or that finds no room, is closed with one abort entry.
+// cuts short, or that finds no room, is closed with one abort entry. After a core reset nothing is read
+// until the write side has been reset too.
 module frlt_ebuf (
   input  logic        rclk,
   input  logic        rclk_rst_n,
@@ -57,6 +58,35 @@ module frlt_ebuf (
 
   assign wr_reset = lane_reset | core_reset_rclk;
   assign rd_reset = core_reset | ~lane_rst_n_core;
+
+  // With rclk stopped through a core reset the write pointer keeps its old value, and the entries
+  // under it are stale. So after a core reset the read side waits until it has seen the write side
+  // in reset and out of it again.
+  logic wr_reset_q;
+  logic wr_reset_core;
+  logic write_reset_seen;
+  logic write_ready;
+
+  always_ff @(posedge rclk) begin
+    wr_reset_q <= wr_reset;
+  end
+
+  frlt_sync #(.WIDTH(1)) u_wr_reset_sync (
+    .clk (core_clk),
+    .rst (1'b0),
+    .d   (wr_reset_q),
+    .q   (wr_reset_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      write_reset_seen <= 1'b0;
+    end else if (wr_reset_core) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  assign write_ready = write_reset_seen && !wr_reset_core;
 
   // Write side
 
@@ -168,7 +198,7 @@ module frlt_ebuf (
 
   assign not_empty = (rd_gray != wr_gray_core);
   assign send_abort = !rd_reset && abort_pending;
-  assign read = !rd_reset && !abort_pending && not_empty;
+  assign read = !rd_reset && write_ready && !abort_pending && not_empty;
   assign load_output = read || send_abort;
   assign entry_out = send_abort ? {1'b1, 1'b0, 40'd0} : entry[rd_bin[2:0]];
 

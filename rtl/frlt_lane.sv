@@ -122,9 +122,10 @@ module frlt_lane (
     .block_lock    (block_lock)
   );
 
+  // A disabled lane shows no lock, whatever its rclk domain holds
   frlt_sync #(.WIDTH(2)) u_lock_sync (
     .clk (core_clk),
-    .rst (core_reset),
+    .rst (core_reset | ~cfg_enable_q),
     .d   ({block_lock, code_lock}),
     .q   ({stat_block_lock, stat_code_lock})
   );

@@ -91,6 +91,14 @@ set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to $core_r
 # Asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $core_reset_first
 
+# Write-side reset into core_clk
+set write_reset_first [frlt_data_pins [frlt_registers *u_ebuf.u_wr_reset_sync.sync_stage1*]]
+# After a core reset the read side waits for the write side's reset level, which is held for
+# several rclk cycles, so one core period bounds it.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rclk] -to $write_reset_first
+# Asynchronous clocks, no hold relation.
+set_false_path -hold -from [get_clocks rclk] -to $write_reset_first
+
 # Configuration
 set enable_first [frlt_data_pins [frlt_registers *u_enable_sync.sync_stage1*]]
 set quasi_static [frlt_registers *cfg_run_length_q* *cfg_miss_limit_q* *cfg_invalid_limit_q* *cfg_seed_q*]

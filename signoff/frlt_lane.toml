@@ -74,6 +74,11 @@ from = ["cfg_enable_q", "u_align.code_lock", "u_align.block_lock"]
 reason = "lane enable into rclk and the two lock levels into core_clk, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.wr_reset_q"]
+reason = "the write side's reset level into core_clk through a two-flop synchronizer, so that after a core reset the read side waits until the write side has been reset"
+
+[[crossing]]
 scheme = "static"
 from = ["cfg_run_length_q", "cfg_miss_limit_q", "cfg_invalid_limit_q", "cfg_seed_q"]
 reason = "cfg_run_length, cfg_miss_limit, cfg_invalid_limit and cfg_seed may change only while cfg_enable is low (the specification's rule), so they reach rclk without synchronizers"

@@ -302,26 +302,31 @@ def capture_words(lane_bytes, failed, marked=()):
 
 
 def deskew_vote(heads):
-    """Vote on the four head blocks, each given as (sequence number, votes).
+    """Vote on the four head blocks, each given as (number, known).
 
-    Returns (agree, discard), discard being the lanes that drop their heads when the voting lanes
-    disagree. A voting lane that another voting lane leads by 1 to 127 discards. When the voting
-    numbers disagree and none is behind another, as with two numbers 128 apart, every lane
-    discards, the failed lanes included.
+    A clean head's number is its corrected sequence number. A failed head takes the number after
+    its lane's previous block when that is known and the lane kept block lock since (it is tied),
+    and is not known otherwise. Returns (agree, discard), discard being the lanes that drop their
+    heads. A failed head that is not tied is discarded. A numbered head that another leads by 1 to
+    127 discards. When the numbers disagree and none is behind another, as with two numbers 128
+    apart, every lane discards.
     """
-    voting = [lane for lane, (_, votes) in enumerate(heads) if votes]
+    numbered = [lane for lane, (_, known) in enumerate(heads) if known]
+    untied = [lane for lane, (_, known) in enumerate(heads) if not known]
     behind = set()
     agree = True
-    for k in voting:
-        for m in voting:
+    for k in numbered:
+        for m in numbered:
             distance = (heads[m][0] - heads[k][0]) & 0xFF
             if distance:
                 agree = False
                 if distance < 0x80:
                     behind.add(k)
     if agree:
-        return True, []
-    return False, sorted(behind) if behind else list(range(LANES))
+        return not untied, untied
+    if behind:
+        return False, sorted(behind | set(untied))
+    return False, list(range(LANES))
 
 
 class DropCounter:

@@ -232,9 +232,10 @@ def received_superblock(superblock):
 def deskew_events(superblocks, passes=3):
     """Decisions of the deskew, in order: ("deliver", index, None) or ("lose", dropped, step, failed).
 
-    Each lane moves on from its head when it discards it or when the super-block is read. The
-    delivered index is the one of lane 0's block, and a loss also reports whether a record of the
-    lost heads failed.
+    Each lane moves on from its head when it discards it or when the super-block is read. A lane
+    whose record failed takes the number after its previous head, once that is known. The traffic
+    runs without a break, so every lane keeps block lock. The delivered index is the one of lane
+    0's block, and a loss also reports whether a record of the lost heads failed.
     """
     count = len(superblocks)
     heads = []
@@ -246,20 +247,32 @@ def deskew_events(superblocks, passes=3):
         heads.append(row)
     counter = fm.DropCounter("1.2")
     position = [0] * fm.LANES
+    expected = [None] * fm.LANES
     events = []
     while min(position) < passes * count:
-        lane_heads = [heads[position[lane] % count][lane] for lane in range(fm.LANES)]
+        lane_heads = []
+        for lane in range(fm.LANES):
+            sequence, votes = heads[position[lane] % count][lane]
+            if votes:
+                lane_heads.append((sequence, True))
+            elif expected[lane] is not None:
+                lane_heads.append((expected[lane], True))
+            else:
+                lane_heads.append((sequence, False))
         agree, discard = fm.deskew_vote(lane_heads)
         if agree:
-            voting = [sequence for sequence, votes in lane_heads if votes]
-            counter.deliver(voting[0] if voting else lane_heads[0][0])
+            number = lane_heads[0][0]
+            counter.deliver(number)
             events.append(("deliver", position[0]))
             position = [index + 1 for index in position]
+            expected = [(number + 1) & 0xFF] * fm.LANES
         else:
             step, dropped = counter.lose([lane_heads[lane][0] for lane in discard])
             events.append(("lose", step, dropped))
             for lane in discard:
                 position[lane] += 1
+                number, known = lane_heads[lane]
+                expected[lane] = (number + 1) & 0xFF if known else None
         assert len(events) < 4 * passes * count, "the lanes never meet again"
     return events
 
@@ -424,7 +437,8 @@ MISMATCHED = 8
 def case_drops(folder):
     """Super-blocks whose lanes carry different sequence numbers, with clean ones between.
 
-    In one vote, 2, 3 or 4 lanes lose different numbers, two lanes lose the same one, the
+    In one vote, 2 or 3 lanes lose different numbers, all four lose two numbers 128 apart (two
+    of them failed and tied to the number after their previous blocks), two lanes lose the same one, the
     lowest-numbered losing lane loses the remembered number while another lane loses a new one,
     or two lanes lose the remembered number alone. The numbers have bits 5 and 6 set, so that
     the remembered ones test those bits of the compare.
@@ -449,7 +463,8 @@ def case_drops(folder):
     for lane in range(3):
         renumber(4, lane, base + 4 - 30 + 10 * lane)
 
-    # two voting lanes 128 apart and two failed lanes with numbers of their own
+    # two voting lanes 128 apart and two failed lanes with numbers of their own, which are tied
+    # to the number after their previous blocks
     renumber(7, 1, base + 7 + 0x80)
     renumber(7, 2, base + 7 - 10)
     renumber(7, 3, base + 7 - 20)

@@ -159,12 +159,13 @@ def check_drop_count():
     assert counter.lose([]) == (0, False)
     assert counter.lose([3, 4, 6, 7]) == (4, True)
 
-    # vote: lanes behind the newest discard, failed lanes don't vote, 128 apart discards all
+    # vote: lanes behind the newest discard, untied failed heads discard, 128 apart discards all
     assert fm.deskew_vote([(9, True)] * 4) == (True, [])
     assert fm.deskew_vote([(5, True), (7, True), (9, True), (9, True)]) == (False, [0, 1])
-    assert fm.deskew_vote([(5, True), (9, False), (9, True), (2, False)]) == (False, [0])
+    assert fm.deskew_vote([(5, True), (9, False), (9, True), (2, False)]) == (False, [0, 1, 3])
+    assert fm.deskew_vote([(9, True), (9, False), (9, True), (9, True)]) == (False, [1])
     assert fm.deskew_vote([(0x47, True), (0xC7, True), (1, False), (2, False)]) == (False, [0, 1, 2, 3])
-    assert fm.deskew_vote([(1, False), (2, False), (3, False), (4, False)]) == (True, [])
+    assert fm.deskew_vote([(1, False), (2, False), (3, False), (4, False)]) == (False, [0, 1, 2, 3])
 
 
 def main():

@@ -2,8 +2,10 @@
 // complete block with its record and the corrected sequence numbers agree. The
 // four halves are then read together, word 0 to 63, one word a cycle. A head
 // that is older than another lane's, or that was cut short, is discarded. A lane
-// with an uncorrectable record does not vote on the sequence number because its
-// byte 1 may be wrong, and its super-block goes out with cap_err.
+// with an uncorrectable record does not vote because its byte 1 may be wrong.
+// Its head takes the number after the lane's previous block instead, when that
+// number is known and the lane has kept block lock since, and is discarded
+// otherwise. Its super-block goes out with cap_err.
 module frlt_deskew (
   input  logic            clk,
   input  logic            rst_n,
@@ -18,6 +20,7 @@ module frlt_deskew (
   input  logic [3:0][7:0] overflow_seq,
   input  logic [3:0]      block_start,
   input  logic [3:0]      block_start_half,
+  input  logic [3:0]      block_lock,
 
   output logic [3:0]      consume,
 
@@ -39,32 +42,65 @@ module frlt_deskew (
   // decision is taken until it has passed through again.
   logic [3:0]      present;
   logic [3:0]      present_q;
-  logic [3:0]      voting_q;
   logic [3:0][7:0] seq_q;
   logic [3:0]      head_moved;
   logic [1:0]      moved_recently;
 
   assign present = head_full & head_ready;
 
+  // Continuity of each lane. A half follows on when its block started with the
+  // lane's block lock held since the block before it. expected_seq is the number
+  // after the lane's last consumed head, and is valid while that number is known.
+  logic [3:0]      unbroken;
+  logic [3:0][1:0] half_follows;
+  logic [3:0][7:0] expected_seq;
+  logic [3:0]      expected_valid;
+  logic [3:0]      tied;
+  logic [3:0][7:0] head_number;
+
   always_ff @(posedge clk) begin
-    present_q <= present;
-    voting_q  <= present & ~head_fail;
-    seq_q     <= head_seq;
+    if (!rst_n) begin
+      unbroken     <= '0;
+      half_follows <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (block_start[k]) begin
+          half_follows[k][block_start_half[k]] <= unbroken[k];
+        end
+        unbroken[k] <= block_lock[k] & (unbroken[k] | block_start[k]);
+      end
+    end
   end
 
-  // Vote: lane k is behind when a voting lane is 1 to 127 blocks ahead
+  for (genvar k = 0; k < 4; k++) begin : g_number
+    assign tied[k]        = expected_valid[k] & half_follows[k][head_half[k]];
+    assign head_number[k] = (head_fail[k] & tied[k]) ? expected_seq[k] : head_seq[k];
+  end
+
+  // A failed head that can't be tied to its lane's previous block is discarded
+  logic [3:0] numbered_q;
+  logic [3:0] untied_q;
+
+  always_ff @(posedge clk) begin
+    present_q  <= present;
+    numbered_q <= present & (~head_fail | tied);
+    untied_q   <= present & head_fail & ~tied;
+    seq_q      <= head_number;
+  end
+
+  // Vote: lane k is behind when a numbered lane is 1 to 127 blocks ahead
   logic [3:0] behind;
-  logic       agree;
+  logic       numbers_agree;
 
   always_comb begin
-    behind = '0;
-    agree  = 1'b1;
+    behind        = '0;
+    numbers_agree = 1'b1;
     for (int k = 0; k < 4; k++) begin
       for (int m = 0; m < 4; m++) begin
         logic [7:0] distance;
         distance = seq_q[m] - seq_q[k];
-        if (voting_q[k] && voting_q[m] && distance != 8'd0) begin
-          agree = 1'b0;
+        if (numbered_q[k] && numbered_q[m] && distance != 8'd0) begin
+          numbers_agree = 1'b0;
           if (!distance[7]) begin
             behind[k] = 1'b1;
           end
@@ -75,19 +111,23 @@ module frlt_deskew (
 
   logic       all_present_v;
   logic       agree_v;
+  logic       numbers_agree_v;
   logic [3:0] behind_v;
+  logic [3:0] untied_v;
   logic [7:0] start_seq_v;
 
   always_ff @(posedge clk) begin
-    all_present_v <= &present_q;
-    agree_v       <= agree;
-    behind_v      <= behind;
+    all_present_v   <= &present_q;
+    agree_v         <= numbers_agree & ~|untied_q;
+    numbers_agree_v <= numbers_agree;
+    behind_v        <= behind;
+    untied_v        <= untied_q;
   end
 
   always_ff @(posedge clk) begin
     start_seq_v <= seq_q[0];
     for (int k = 3; k >= 0; k--) begin
-      if (voting_q[k]) begin
+      if (numbered_q[k]) begin
         start_seq_v <= seq_q[k];
       end
     end
@@ -118,11 +158,31 @@ module frlt_deskew (
   assign head_written = |(block_start & ~(block_start_half ^ head_half));
   assign start        = decide & agree_v & ~head_written;
 
-  // Half 128 blocks apart leaves nobody behind, so every lane is discarded
+  // Numbers 128 apart leave nobody behind, so every lane is discarded
   always_comb begin
     discard = head_aborted;
     if (decide && !agree_v) begin
-      discard = discard | ((|behind_v) ? behind_v : 4'b1111);
+      discard = discard | untied_v | ((|behind_v || numbers_agree_v) ? behind_v : 4'b1111);
+    end
+  end
+
+  // Expected numbers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_valid <= '0;
+      expected_seq   <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (overflow[k]) begin
+          expected_valid[k] <= 1'b0;
+        end else if (start) begin
+          expected_valid[k] <= 1'b1;
+          expected_seq[k]   <= start_seq_v + 8'd1;
+        end else if (discard[k]) begin
+          expected_valid[k] <= ~head_aborted[k] & (~head_fail[k] | tied[k]);
+          expected_seq[k]   <= head_number[k] + 8'd1;
+        end
+      end
     end
   end
 
@@ -187,7 +247,7 @@ module frlt_deskew (
   always_ff @(posedge clk) begin
     start_seq_q <= start_seq_v;
     for (int k = 0; k < 4; k++) begin
-      drop_seq[k] <= overflow[k] ? overflow_seq[k] : head_seq[k];
+      drop_seq[k] <= overflow[k] ? overflow_seq[k] : head_number[k];
     end
   end
 
@@ -235,7 +295,7 @@ module frlt_deskew (
       delivered  <= start_q;
       dropped    <= drop_new;
       drop_count <= 3'($countones(drop_distinct));
-      mismatch   <= decide & ~agree_v;
+      mismatch   <= decide & ~numbers_agree_v;
       if (start_q) begin
         last_seq_valid <= 1'b1;
         last_seq       <= start_seq_q;

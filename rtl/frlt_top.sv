@@ -656,6 +656,7 @@ module frlt_top #(
     .overflow_seq      (overflow_seq),
     .block_start       (block_start),
     .block_start_half  (block_start_half),
+    .block_lock        (block_lock),
     .consume           (consume),
     .sram_read_enable  (sram_read_enable),
     .sram_read_address (sram_read_address),

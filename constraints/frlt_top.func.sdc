@@ -139,7 +139,10 @@ set core_reset_first_hclk [frlt_data_pins [frlt_registers *u_ahb.u_core_reset_sy
 set_max_delay 2688.9 -ignore_clock_latency -from [get_ports hresetn] -to $hclk_reset_first
 # Asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_ports hresetn] -to $hclk_reset_first
-# The core reset enters hclk through a synchronizer, bounded to one hclk period.
-set_max_delay 4000 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_first_hclk
+# The core reset enters hclk through a synchronizer. The slave must see it no later than the
+# acknowledge clear, which the core launches one core cycle (888.9 ps) after it, or a read that
+# is open at the reset ends OKAY with stale data. A 400 ps bound keeps the reset ahead of the
+# clear by at least 488.9 ps less the core_clk and hclk skews, whatever the acknowledge path.
+set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_first_hclk
 # Asynchronous clocks, no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to $core_reset_first_hclk

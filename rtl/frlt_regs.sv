@@ -118,8 +118,9 @@ module frlt_regs #(
   logic req_seen;
   logic link_reset;
 
-  // core_reset leads the acknowledge clear by a cycle, so the slave always sees
-  // the core enter reset no later than it sees the toggle change
+  // core_reset leads the acknowledge clear by a cycle, and the functional SDC
+  // bounds its path into hclk to 400 ps, so the slave always sees the core
+  // enter reset before it can see the toggle change
   always_ff @(posedge clk) begin
     core_reset <= ~rst_n;
   end

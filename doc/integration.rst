@@ -379,10 +379,11 @@ Resets
 The chip may assert the resets in any cycle and release them in any order,
 alone or together, with these rules:
 
-* Each reset's own clock must run while it is asserted. A core reset reaches
-  the write side of each elastic buffer through ``rclkN``, so a lane whose
-  ``rclkN`` was stopped during a core reset, for example at power-up before
-  its CDR locks, must be reset itself for 32 cycles once its clock runs.
+* The clocks named for each reset in the interface specification, section
+  Resets, must run while it is asserted. A lane whose ``rclkN`` was stopped
+  during a core reset, for example at power-up before its CDR locks, delivers
+  nothing until it has been reset itself for 32 cycles with its clock
+  running.
 * ``hresetn`` is asserted and released in step with ``hclk``, as AHB-Lite
   requires.
 * After ``core_rst_n`` rises, the slave answers ERROR for up to 8 ``hclk``

@@ -196,7 +196,13 @@ A super-block is delivered when all four lanes received their blocks with its
 sequence number complete, the corrected sequence numbers agree, and no lane
 overwrote its block before the read began. A lane whose record is
 uncorrectable does not vote on the sequence number, since its byte 1 may be
-wrong. Its block is delivered with the others, and ``cap_err`` is set. A
+wrong. Its block takes the number after the lane's previous block instead,
+provided that number is known and the lane has kept block lock since. Such a
+block is delivered with the others, and ``cap_err`` is set. A failed block
+without such a number, for example the first block after a lane regains block
+lock, is discarded and its super-block dropped. A lane whose number is 1 to 127
+behind another lane's (modulo 256) discards its block. Two numbers 128 apart
+leave no lane behind, and every lane then discards its block. A
 super-block that fails these conditions is dropped, which sets the error bits
 of the ``ERRORS`` register and counts its sequence number once in
 ``CNT_DROPPED``, however many lanes lose it, within the rule given below. The
@@ -209,9 +215,14 @@ table gives the guarantees that tests can rely on.
    * - Condition
      - Guarantee
    * - Lane enabled, clean traffic
-     - ``STATUS`` shows block lock at most 500 ns after the ``CTRL`` write
-       that enabled the lane, or after a bit slip in the lane's data, from
-       any bit offset of the lane word
+     - ``STATUS`` shows block lock at most 333 lane words (500 ns at
+       24 Gb/s) after the ``CTRL`` write that enabled the lane, from any bit
+       offset of the lane word, when the search takes the true alignment.
+       Each code lock at a wrong alignment adds ``miss_limit`` hunt windows
+       of 64 words and a new search. Unscrambled traffic (seed 0) with a
+       constant payload can need many such rounds. After a bit slip the lock
+       first drops, within ``miss_limit`` blocks, and the bound then counts
+       from the drop.
    * - All lanes locked, skew at most 60 characters, no errors beyond two
        bytes a codeword
      - every super-block is delivered and ``CNT_DROPPED`` does not change
@@ -221,9 +232,12 @@ table gives the guarantees that tests can rely on.
        last lane's block lock is delivered at the latest, and every later one
    * - Skew above 60 characters
      - the super-blocks may be dropped as skew overflow. Above a threshold
-       none is delivered while the skew stays there. With the measured
-       record latency the threshold is estimated at 72 to 77 characters (the
-       plan and specification, section Skew arithmetic).
+       none is delivered while the skew stays there. The threshold depends on
+       the record latency of the latest lane. It is 75 to 77 characters, by
+       clock phase, when every block is corrected (41-cycle records), and 119
+       to 122 characters with clean blocks (5-cycle records). With traffic
+       between the two, each super-block is delivered or dropped according
+       to its records (the plan and specification, section Skew arithmetic).
    * - One lane's block cut short
      - the super-block with that sequence number is not delivered
 
@@ -341,8 +355,8 @@ listed read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x000A0000
-     - [3:0] code lock, [7:4] block lock, [8] aligned, [19:16]
-       ``NUM_MATCHERS`` (10)
+     - [3:0] code lock, [7:4] block lock, both 0 for a disabled lane, [8]
+       aligned, [19:16] ``NUM_MATCHERS`` (10)
    * - 0x018
      - ``ERRORS``
      - W1C
@@ -375,12 +389,13 @@ listed read 0 and ignore writes.
      - ``MATCH_VALUE`` m, word i
      - RW
      - 0
-     - value bits [32i+31:32i], i = 0 to 3, m = 0 to 9
+     - value bits [32i+31:32i], i = 0 to 3, m = 0 to ``NUM_MATCHERS`` - 1
    * - 0x110 + 0x20·m + 4·i
      - ``MATCH_MASK`` m, word i
      - RW
      - 0
-     - mask bits [32i+31:32i], 1 compares the bit, m = 0 to 9
+     - mask bits [32i+31:32i], 1 compares the bit, m = 0 to
+       ``NUM_MATCHERS`` - 1
    * - 0x300
      - ``SEQ_CTRL``
      - RW
@@ -416,7 +431,9 @@ including, 0x100 + 0x20·``NUM_MATCHERS``.
 
 Every address that the tables do not list answers ERROR. With 10 matchers
 these are 0x01C, 0x030 to 0x0FF, 0x240 to 0x2FF, 0x308 to 0x33F and 0x360 to
-0xFFF, and any address with ``haddr[1:0]`` other than 0.
+0xFFF, and any address with ``haddr[1:0]`` other than 0. With fewer than ten
+matchers, the addresses from 0x100 + 0x20·``NUM_MATCHERS`` to 0x23F answer
+ERROR too.
 
 After reset ``STATUS`` reads 0x000A0000 (10 matchers, lanes disabled, nothing
 locked). ``STATUS.aligned`` is set by a delivered super-block and cleared by a
@@ -494,8 +511,31 @@ Reset              Minimum length                      Effect alone
 =================  ==================================  ====================================================
 
 Each reset may be asserted alone or together with the others, in any cycle and
-from any state, and released in any order. The clock of each domain must run
-while its reset is low. After any reset the block delivers no wrong word and
+from any state, and released in any order. These clocks must run while a
+reset is low:
+
+=================  ====================================================================
+Reset              Clocks that must run
+=================  ====================================================================
+``laneN_rst_n``    ``rclkN``, and ``core_clk``, which takes the reset to the read side
+                   of the lane's elastic buffer
+``core_rst_n``     ``core_clk``, and ``hclk``, which clears the AHB request toggle
+``hresetn``        ``hclk``
+=================  ====================================================================
+
+With ``hclk`` stopped through a whole core reset the slave keeps its toggle,
+so the core performs the last access again when the reset ends. With
+``core_clk`` stopped during a lane reset the read side never sees the reset
+and reads stale entries again. ``rclkN`` may be stopped during a core reset,
+for example at power-up before the lane's CDR locks. The lane's elastic buffer
+then reads nothing until its write side has been reset, so the lane delivers
+nothing until it has been reset for 32 cycles with its clock running.
+``core_clk`` may stop while no reset is low. Each lane's buffer then fills and
+its open block is cut with one abort entry, an AHB transfer waits for the
+clock (the bound of 8 wait states does not apply), and delivery resumes as
+after a drop.
+
+After any reset the block delivers no wrong word and
 no partial super-block, apart from the cut described under the capture stream,
 and traffic resumes as given under delivery and drops.
 
@@ -580,7 +620,10 @@ Registers and the AHB slave
      - The register takes the value (OKAY), and every enabled lane compares
        against the new limits from one ``rclk`` period after *P* + 1 on. In
        the ``rclk`` cycle in which they change, a lane may compare against a
-       mix of old and new bits, which can take or drop a lock once.
+       mix of old and new bits, which can take or drop a lock once. An
+       invalid limit written below the count already reached drops the lock
+       in the first ``rclk`` cycle in which the count is at or above it, so
+       at once. A miss limit written so drops it at the next missed marker.
    * - Write to ``CTRL`` that disables a lane in the middle of a block
      - The lane sends one ``dec_abort``, so the block is cut and its
        super-block dropped. The lane holds its search in reset until enabled

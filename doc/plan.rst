@@ -213,39 +213,53 @@ shows up as symbol 1 of a character in two words 64 apart instead, the
 alignment is 9 bits off: it moves to (*a* + 9) mod 18 and confirmation starts
 again. When the confirmed marker is in slot 1, the one-character slot swap
 after the shifter is turned on, so that the marker's character is slot 0 of
-word 0. A sighting that is not repeated 64 words later is discarded and the
-next sighting starts a new pair. From block lock on, a 64-word counter frames
-the lane.
+word 0. While a sighting waits for its pair, later sightings are ignored. A
+sighting that is not repeated 64 words later is discarded and the next
+sighting starts a new pair. From block lock on, a 64-word counter frames the
+lane.
 
-Take a lane whose true boundary is at bit 3 of the PHY word. Alignments 3 and
-12 both give valid characters, and the search takes the lower one. K0 then
-appears as symbol 0 and block lock follows after two markers. With the true
-boundary at bit 12 the search would still take alignment 3, see K0 as symbol 1,
-move to 12 and confirm it with two more markers.
+Take a lane whose true boundary is at bit 3 of the PHY word. With the window
+above, alignments 2 and 11 both give valid characters, and the search takes
+the lower one. K0 then appears as symbol 0 and block lock follows after two
+markers. With the true boundary at bit 12 the search would still take
+alignment 2, see K0 as symbol 1, move to 11 and confirm it with two more
+markers.
 
 **Loss.** At each framing word 0 the lane expects K0 as symbol 0 of slot 0. A
 miss increments a consecutive-miss counter, and a good marker clears it. The
 lock drops when the counter reaches ``miss_limit`` (default 4). Invalid
-characters are counted over each block of 64 words, and the lock drops when the
-count reaches ``invalid_limit`` (default 16). A dropped lock restarts the
-search on all 18 alignments. A missing or corrupted marker counts as a miss and
+characters are counted over the 128 characters of each block, so with the slot
+swap slot 0 of the framing word counts with the block before. The lock drops
+in the first ``rclk`` cycle in which the count is at or above
+``invalid_limit`` (default 16). With the slot swap, a lock lost at a framing
+word 0 also cuts the block before it, whose last character shares that word.
+A dropped lock restarts the search on all 18 alignments. A missing or corrupted marker counts as a miss and
 nothing else. It never moves the boundary and never restarts the LFSR.
 
 Both limits already apply between code lock and block lock. The lane's 64-word
 counter then starts at code lock and restarts at each marker sighting. Invalid
-characters are counted over its windows, and every 64-word hunt window without
-a marker counts as a miss, as does a sighting that is not repeated 64 words
-later. A lane that took code lock on noise or at a wrong boundary therefore
+characters are counted over its windows. Each sighting that is not repeated
+and each 64-word hunt window without a sighting count one miss. A lane that took code lock on noise or at a wrong boundary therefore
 returns to the search after ``miss_limit`` empty windows instead of hunting
 for ever.
 
 All three limits are register fields. A value of 0 is treated as 1. With the
 defaults and clean traffic, block lock comes at most 17 + 63 + 192 = 272 words
-after the search starts. It takes 17 words to fill the window and count the
-run and up to 63 words to the first marker. Confirming that marker takes 64
-words, or 192 when the 9-bit move is needed, since the moved alignment needs a
-new pair of sightings. The interface specification rounds this to a
-bound the testbench can use.
+after the search starts, when the search takes the true alignment. It takes
+17 words to fill the window and count the run and up to 63 words to the first
+marker. Confirming that marker takes 64 words, or 192 when the 9-bit move is
+needed, since the moved alignment needs a new pair of sightings. The interface
+specification gives 333 words from the enabling write, which leaves room for
+the enable's crossing. The bound counts lane words, so at lower line rates it
+takes longer in time.
+
+Where the data keep a wrong alignment valid for a whole run, code lock is
+taken there. The hunt then counts ``miss_limit`` empty windows (256 words by
+default) and the search starts again, so each such round adds about 273
+words. With scrambled data this is rare, but unscrambled traffic (seed 0) with
+a constant payload can need many rounds. After a bit slip the lock must first
+drop, through the invalid count or after ``miss_limit`` missed markers, so up
+to ``miss_limit`` blocks pass before the search starts.
 
 While ``cfg_enable`` is low the search is held in its restart state and nothing
 is written into the elastic buffer. When the enable falls in the middle of a
@@ -285,7 +299,12 @@ use, and 3 of the 8 remain spare. A full buffer could only occur with a core
 clock slower than ``rclk``. Should it happen, the rest of the open block is
 dropped and closed with one abort entry as soon as an entry frees up.
 
-The buffer is reset as a unit (see `Resets`_). A lane reset in the middle of a
+The buffer is reset as a unit (see `Resets`_). After a core reset the read
+side reads nothing until it has seen its write side in reset and out of it
+again, through a two-flop synchronizer of the write side's reset. With
+``rclkN`` stopped through a core reset the write pointer keeps its old value
+and the entries under it are stale, so they stay unread until the lane is
+reset with its clock running. A lane reset in the middle of a
 block loses that block's entries still in the buffer, so the core side sends
 one ``dec_abort`` entry in their place once the reset has ended in both clock
 domains. A core reset in the meantime cancels it, because it clears the top as
@@ -406,14 +425,23 @@ stages and its filing in ``frlt_fix_queue``, the read starts 5 cycles after
 the last record leaves its partition.
 
 A lane whose record is uncorrectable does not vote on the sequence number,
-because its byte 1 may be wrong. Its block is read with the others and the
-super-block goes out with ``cap_err`` set. If every lane fails, the four blocks
-are read as they stand.
+because its byte 1 may be wrong. Its head takes the expected number instead,
+the number after the lane's last consumed head, provided that number is known
+and the lane's block lock has held since that head's block started. We keep
+the expected number for each lane and a follows flag for each half, set when
+the half's block starts with block lock unbroken since the block before. The
+expected number is known after a read, and after a discard of a head whose
+number was known. An overflow, a cut or a discarded head without a number
+clears it. A failed head with its expected number is read with the others
+and the super-block goes out with ``cap_err`` set. A failed head without one
+is discarded, because it cannot be tied to the other lanes' block. If every
+lane fails, the four blocks are read together when their expected numbers
+agree.
 
 A super-block is dropped in three cases:
 
 * a block is cut short (abort, or stopped without word 63);
-* the corrected sequence numbers of the voting lanes disagree;
+* the numbers of the lanes disagree, or a failed head has no expected number;
 * a lane starts writing word 0 of a block into a half whose earlier block has
   not yet started its read (skew overflow).
 
@@ -432,8 +460,11 @@ recovery is as follows:
 * a cut block is discarded and its lane moves on to its other half;
 * an overflowed block is discarded and its lane moves on to its other half,
   which holds the next block;
-* on a mismatch, each lane whose sequence number is behind the newest of the
-  four (by 1 to 127 modulo 256) discards its block and moves on.
+* a failed head without an expected number is discarded;
+* on a mismatch, each lane whose number is behind another lane's (by 1 to 127
+  modulo 256) discards its block and moves on. When the numbers disagree and
+  no lane is behind, as with two numbers 128 apart, every lane discards its
+  block.
 
 The comparison is then made again on the new heads. Lanes within the skew
 limit therefore meet again on the next super-block that all four carry
@@ -444,8 +475,10 @@ Drop count
 
 The drop count runs one cycle behind the deskew's decisions. A lane has a
 drop event when its block overflows, or when it discards its head block in a
-cycle that starts no read, and the event carries the lost sequence number
-(the overflowed block's or the head's). The deskew remembers one number,
+cycle that starts no read, and the event carries the lost sequence number.
+That is the overflowed block's received byte 1, or the head's number (its
+corrected number, its expected number when its record failed, or its received
+byte 1 when it has no expected number). The deskew remembers one number,
 ``last_seq``, with a valid bit that the core reset clears. It is the last
 sequence number delivered or counted. A read start loads it with the read
 super-block's number, and otherwise a cycle that raises ``dropped`` loads it
@@ -502,9 +535,12 @@ as an overflow only after the writer's two transport stages. The top's own
 testbench, with the lanes modelled and every record held to 48 cycles,
 delivered every super-block at 58 cycles of skew and dropped every one at 60,
 where the bound gives 54 and the bound with those 3.7 cycles added gives 58.7.
-With the real partitions we therefore expect overflow to begin near 65 cycles
-(about 77 characters). That figure is an estimate until the full testbench
-measures it.
+The threshold therefore depends on the record latency of the latest lane. With
+every block corrected (41-cycle records) it lies near 65 cycles, and with clean
+blocks, whose records take 5 cycles, near 101 cycles. On the real partitions
+that is 75 to 77 and 119 to 122 characters, by clock phase. With traffic
+between the two, each super-block is delivered or dropped according to its
+records.
 
 Read pipeline and trigger latency
 ---------------------------------
@@ -734,8 +770,8 @@ that was already on its way is performed or discarded within one more
 ``hclk`` cycle. Two cycles would do, and the 16 cycles that the testbench uses
 leave a wide margin.
 
-Each clock must run while its reset is asserted. For a lane this means that the
-PHY keeps ``rclkN`` running during ``laneN_rst_n``.
+The clocks that must run during each reset are given in the interface
+specification, section Resets.
 
 
 Partition port budgets
@@ -1454,13 +1490,6 @@ Weaknesses
        failed in func at SS and FF with "rclk3 reaches every register
        inverted". The sign-off timing check reads the same constraints, but
        it was not run on that copy.
-   * - No run stops an ``rclk``. The write side of each elastic buffer sees a
-       core reset only through its ``rclk``, so with that clock stopped
-       through a core reset the two pointers would no longer agree.
-     - A bench variant whose write side missed the core reset gave 1 to 3
-       failed records and every ``ERRORS`` bit once the lanes came back.
-     - The rule that each clock runs while its reset is low, read to include
-       ``rclkN`` during a core reset.
    * - Release 1.2: a sequence number lost again in a later cycle, after
        another number has been counted or delivered, is counted again, as in
        release 1.1. A cycle that counts several numbers remembers only
@@ -1489,13 +1518,6 @@ Weaknesses
        Lanes 1 and 3 never lose it alone there, since a lower lane loses the
        same number in the same cycle, so their comparison with ``last_seq``
        is not told apart by any run.
-   * - When two voting numbers are 128 apart, the deskew discards the heads
-       of all four lanes, failed records included. The recovery rule covers
-       lanes 1 to 127 behind, and no document states the 128 case.
-     - The uncorrectable set (0x88 against 0x08) and the drops run's
-       four-lane window rely on it, in both releases.
-     - The model does the same, so the bench agrees with the RTL. It is a
-       gap in the specification, not a miss of a run.
    * - After a mismatch the leading lanes keep their block one block longer
        and usually lose it as a skew overflow, so ``ERRORS[0]`` is set with
        the skew well inside 60 characters, in both releases.

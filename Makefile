@@ -221,4 +221,3 @@ help:
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
-include flow/eco/eco.mk

@@ -58,6 +58,7 @@ LANE_GLOBAL_PLACE_INPUTS := flow/lane/place_hook.tcl flow/common/scan_stitch.tcl
 LANE_PLACE_INPUTS := flow/lane/resize_hook.tcl
 LANE_CTS_INPUTS := flow/lane/backend.mk flow/lane/cts_pre.tcl flow/lane/cts_hook.tcl flow/lane/shift_hold.tcl \
 	constraints/frlt_lane.shift.sdc
+LANE_ECO_INPUTS := flow/lane/eco.tcl flow/top/eco_vt.tcl
 LANE_VIEW_INPUTS := flow/lane/corner.tcl constraints/frlt_lane.views.sdc
 
 LANE_SYNTH_KEY := $(call content_key,$(LANE_SYNTH_INPUTS),$(LANE_DONT_USE_SYNTH))
@@ -68,10 +69,11 @@ LANE_CTS_KEY := $(call content_key,$(LANE_CTS_INPUTS),$(LANE_PLACE_KEY))
 LANE_GRT_KEY := $(LANE_CTS_KEY)
 LANE_ROUTE_KEY := $(LANE_CTS_KEY)
 LANE_FINAL_KEY := $(LANE_CTS_KEY)
-LANE_ABSTRACT_KEY := $(call content_key,$(LANE_VIEW_INPUTS),$(LANE_FINAL_KEY))
+LANE_ECO_KEY := $(call content_key,$(LANE_ECO_INPUTS),$(LANE_FINAL_KEY))
+LANE_ABSTRACT_KEY := $(call content_key,$(LANE_VIEW_INPUTS),$(LANE_ECO_KEY))
 
 .PHONY: synth-lane floorplan-lane global-place-lane place-lane report-lane ci-flow
-.PHONY: cts-lane grt-lane route-lane final-lane abstract-lane corners-lane
+.PHONY: cts-lane grt-lane route-lane final-lane eco-lane abstract-lane corners-lane
 
 synth-lane: $(LANE_STAMPS)/synth.$(LANE_SYNTH_KEY)
 floorplan-lane: $(LANE_STAMPS)/floorplan.$(LANE_FLOORPLAN_KEY)
@@ -81,6 +83,7 @@ cts-lane: $(LANE_STAMPS)/cts.$(LANE_CTS_KEY)
 grt-lane: $(LANE_STAMPS)/grt.$(LANE_GRT_KEY)
 route-lane: $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 final-lane: $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
+eco-lane: $(LANE_STAMPS)/eco.$(LANE_ECO_KEY)
 abstract-lane: $(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY)
 
 # ORFS copies the SDC into its results folder, where the files that it sources
@@ -116,7 +119,7 @@ $(LANE_STAMPS)/place.$(LANE_PLACE_KEY): | $(LANE_STAMPS)/global_place.$(LANE_GLO
 
 $(LANE_STAMPS)/cts.$(LANE_CTS_KEY): | $(LANE_STAMPS)/place.$(LANE_PLACE_KEY)
 	rm -f $(LANE_STAMPS)/cts.* $(LANE_STAMPS)/grt.* $(LANE_STAMPS)/route.* \
-		$(LANE_STAMPS)/final.* $(LANE_STAMPS)/abstract.*
+		$(LANE_STAMPS)/final.* $(LANE_STAMPS)/eco.* $(LANE_STAMPS)/abstract.*
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" do-4_1_cts
 	rm -f $(LANE_RESULTS)/4_2_cts_shift.odb
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" run \
@@ -125,23 +128,38 @@ $(LANE_STAMPS)/cts.$(LANE_CTS_KEY): | $(LANE_STAMPS)/place.$(LANE_PLACE_KEY)
 	touch $@
 
 $(LANE_STAMPS)/grt.$(LANE_GRT_KEY): | $(LANE_STAMPS)/cts.$(LANE_CTS_KEY)
-	rm -f $(LANE_STAMPS)/grt.* $(LANE_STAMPS)/route.* $(LANE_STAMPS)/final.* $(LANE_STAMPS)/abstract.*
+	rm -f $(LANE_STAMPS)/grt.* $(LANE_STAMPS)/route.* $(LANE_STAMPS)/final.* $(LANE_STAMPS)/eco.* \
+		$(LANE_STAMPS)/abstract.*
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" do-5_1_grt
 	touch $@
 
 $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY): | $(LANE_STAMPS)/grt.$(LANE_GRT_KEY)
-	rm -f $(LANE_STAMPS)/route.* $(LANE_STAMPS)/final.* $(LANE_STAMPS)/abstract.*
+	rm -f $(LANE_STAMPS)/route.* $(LANE_STAMPS)/final.* $(LANE_STAMPS)/eco.* $(LANE_STAMPS)/abstract.*
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, GDS and the files that sign-off reads
 $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
-	rm -f $(LANE_STAMPS)/final.* $(LANE_STAMPS)/abstract.*
+	rm -f $(LANE_STAMPS)/final.* $(LANE_STAMPS)/eco.* $(LANE_STAMPS)/abstract.*
+	rm -f $(LANE_RESULTS)/6_1_fill_routed.odb
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" do-gds
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/synth.v
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final.v
+	touch $@
+
+# ECO on the routed database, then the final report, the GDS and the files
+# that sign-off reads again
+$(LANE_STAMPS)/eco.$(LANE_ECO_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
+	rm -f $(LANE_STAMPS)/eco.* $(LANE_STAMPS)/abstract.*
+	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" do-6_report
+	$(LANE_ORFS) DONT_USE_CELLS="$(LANE_DONT_USE_PNR)" do-gds
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
 	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final.v
@@ -152,7 +170,7 @@ $(LANE_STAMPS)/final.$(LANE_FINAL_KEY): | $(LANE_STAMPS)/route.$(LANE_ROUTE_KEY)
 LANE_ABSTRACT := $(LANE_BUILD)/abstract
 LANE_VIEW_CORNERS := slow typical fast
 
-$(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/final.$(LANE_FINAL_KEY)
+$(LANE_STAMPS)/abstract.$(LANE_ABSTRACT_KEY): | $(LANE_STAMPS)/eco.$(LANE_ECO_KEY)
 	rm -f $(LANE_STAMPS)/abstract.*
 	rm -rf $(LANE_ABSTRACT) && mkdir -p $(LANE_ABSTRACT)
 	for corner in $(LANE_VIEW_CORNERS); do \

@@ -71,7 +71,8 @@ reason = "Gray-coded elastic-buffer pointers, each bit through its own two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_enable_q", "u_align.code_lock", "u_align.block_lock"]
-reason = "lane enable into rclk and the two lock levels into core_clk, each through a two-flop synchronizer"
+gated_by = ["cfg_enable_q"]
+reason = "lane enable into rclk and the two lock levels into core_clk, each through a two-flop synchronizer; the lock synchronizer is cleared while the lane is disabled, so that a disabled lane shows no lock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -109,12 +109,16 @@ check-gray-lane:
 		--out $(LANE_CHECKS_OUT)/gray_report --rst $(GRAY_TABLE) --run $(HANDOFF_RUN) 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)
 
+# The slew limit holds at every pin of each tree at every corner and in both modes. At the top the
+# test clock's own tree is a clock only in shift and the functional legs only in func.
+CLOCK_TREE_SCOPE = -corners "$(SPEF_CORNERS)" -modes "func shift"
+
 check-clock-tree-lane: STEP_LOG = $(LANE_CHECKS_OUT)/clock_tree.log
 check-clock-tree-lane: STEP_INPUTS = $(LANE_BUILD)/final.odb $(LANE_SPEF)
 check-clock-tree-lane:
 	$(begin_step)
 	tclsh scripts/clock_tree.tcl -design $(LANE_BUILD)/final.odb \
-		$(call corner_options,-spef,$(LANE_PARASITICS),$(SPEF_CORNERS)) \
+		$(call corner_options,-spef,$(LANE_PARASITICS),$(SPEF_CORNERS)) $(CLOCK_TREE_SCOPE) \
 		-insertion rclk=350 -skew rclk=80 -slew 60 \
 		-out $(LANE_CHECKS_OUT)/clock_tree 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)
@@ -147,7 +151,7 @@ check-clock-tree-top:
 	$(begin_step)
 	tclsh scripts/clock_tree.tcl -design $(TOP_NETLIST) -netlist $(LANE_BUILD)/final.v -top frlt_top \
 		$(call corner_options,-spef,$(TOP_PARASITICS),$(SPEF_CORNERS)) \
-		$(call corner_options,-lane_spef,$(LANE_PARASITICS),$(SPEF_CORNERS)) \
+		$(call corner_options,-lane_spef,$(LANE_PARASITICS),$(SPEF_CORNERS)) $(CLOCK_TREE_SCOPE) \
 		-insertion core_clk=595 -skew core_clk=100 -skew hclk=80 -slew 60 \
 		-out $(TOP_CHECKS_OUT)/clock_tree 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)

@@ -12,8 +12,7 @@ proc usage {} {
   -modes LIST           {func shift}
   -insertion CLOCK=PS   insertion limit of a clock (glob), repeatable
   -skew CLOCK=PS        skew limit of a clock (glob), repeatable
-  -slew PS              slew limit at every pin of the tree (60)
-  -slew_corners LIST    corners held to the slew limit ({TT})
+  -slew PS              slew limit at every pin of the tree, at every corner and mode (60)
   -out DIR              reports (build/checks/clock_tree)"
     exit 2
 }
@@ -141,7 +140,7 @@ proc measure_corner {} {
         set name [get_name $clock]
         if {![dict exists $sinks $name]} {
             puts $result [list insertion $name 0 0 0 0 {} {}]
-            puts $result [list slew $name 0 0 {}]
+            puts $result [list slew $name 0 0 {} 0]
             continue
         }
         set latencies [dict get $sinks $name]
@@ -164,6 +163,7 @@ proc measure_corner {} {
         set worst 0.0
         set worst_pin ""
         set count 0
+        set over {}
         set visited [dict create]
         set pending {}
         foreach source [get_property $clock sources] {
@@ -184,7 +184,13 @@ proc measure_corner {} {
                     continue
                 }
                 set slew [get_property $pin slew_max]
+                if {![string is double -strict $slew]} {
+                    error "no slew at [get_full_name $pin] ($slew)"
+                }
                 incr count
+                if {$slew > [dict get $job slew_limit]} {
+                    lappend over [get_full_name $pin]
+                }
                 if {$slew > $worst} {
                     set worst $slew
                     set worst_pin [get_full_name $pin]
@@ -204,7 +210,10 @@ proc measure_corner {} {
             }
             $pins finish
         }
-        puts $result [list slew $name $count $worst $worst_pin]
+        puts $result [list slew $name $count $worst $worst_pin [llength $over]]
+        foreach pin $over {
+            puts $result [list over $name $pin]
+        }
     }
     close $result
 }
@@ -246,7 +255,6 @@ set modes {func shift}
 set insertion_limits {}
 set skew_limits {}
 set slew_limit 60
-set slew_corners {TT}
 set out build/checks/clock_tree
 if {[llength $argv] % 2} {
     usage
@@ -263,7 +271,6 @@ foreach {option value} $argv {
         -insertion { lappend insertion_limits {*}[split $value =] }
         -skew { lappend skew_limits {*}[split $value =] }
         -slew { set slew_limit $value }
-        -slew_corners { set slew_corners $value }
         -out { set out $value }
         default { usage }
     }
@@ -334,6 +341,7 @@ proc limit_for {limits clock} {
 set failures 0
 set insertion_rows {}
 set slew_rows {}
+set over_list [open [file join $out slew_over.txt] w]
 foreach corner $corners {
     foreach mode $modes {
         set result [file normalize [file join $out $corner.$mode.result]]
@@ -342,7 +350,7 @@ foreach corner $corners {
         set ::env(CLOCK_TREE_JOB) [dict create corner $corner mode $mode top $top \
             design [file normalize $design] netlists [lmap file $netlists {file normalize $file}] \
             spef [spef_for $spef_values $corner] lane_spef [spef_for $lane_spef_values $corner] \
-            sdc [file join $root constraints $top.$mode.sdc] result $result]
+            sdc [file join $root constraints $top.$mode.sdc] slew_limit $slew_limit result $result]
         set tool [expr {[file extension $design] eq ".odb" ? "openroad" : "sta"}]
         set status [catch {exec $tool -no_splash -threads 2 -exit [file normalize [info script]] >& $log}]
         if {$status || ![file readable $result]} {
@@ -373,13 +381,23 @@ foreach corner $corners {
                     dict set insertion_rows [list $corner $mode $clock] [list $count $low $high $mean $earliest $latest]
                 }
                 slew {
-                    lassign $line - clock pins worst worst_pin
-                    dict set slew_rows [list $corner $mode $clock] [list $pins $worst $worst_pin]
+                    lassign $line - clock pins worst worst_pin over
+                    dict set slew_rows [list $corner $mode $clock] [list $pins $worst $worst_pin $over]
+                }
+                over {
+                    lassign $line - clock pin
+                    puts $over_list "$corner $mode $clock $pin"
+                }
+                default {
+                    puts "$corner $mode: FAIL unread result line: $line"
+                    incr failures
                 }
             }
         }
     }
 }
+
+close $over_list
 
 # Report
 puts ""
@@ -387,7 +405,12 @@ puts [format "%-6s %-6s %-9s %6s %8s %8s %8s %7s %6s %8s  %s" corner mode clock 
 dict for {key row} $insertion_rows {
     lassign $key corner mode clock
     lassign $row count low high mean earliest latest
-    lassign [dict get $slew_rows $key] pins worst worst_pin
+    if {![dict exists $slew_rows $key]} {
+        puts "$corner $mode: FAIL no slew measured for $clock"
+        incr failures
+        continue
+    }
+    lassign [dict get $slew_rows $key] pins worst worst_pin over
     set skew [expr {$high - $low}]
     set misses {}
     if {$count == 0} {
@@ -406,8 +429,8 @@ dict for {key row} $insertion_rows {
             lappend misses [format "skew %.1f > %s (%s to %s)" $skew $limit $earliest $latest]
         }
     }
-    if {$corner in $slew_corners && $worst > $slew_limit} {
-        lappend misses [format "slew %.1f > %s at %s" $worst $slew_limit $worst_pin]
+    if {$over > 0 || $worst > $slew_limit} {
+        lappend misses [format "slew %.1f > %s at %s (%d pins over)" $worst $slew_limit $worst_pin $over]
     }
     set verdict [expr {[llength $misses] ? "FAIL [join $misses {; }]" : "ok"}]
     if {[llength $misses]} {
@@ -418,7 +441,8 @@ dict for {key row} $insertion_rows {
 }
 puts ""
 puts "Times in ps. Latency is the late rising arrival from the clock's source port, with the SDC's derates."
-puts "Skew is the spread of those arrivals over the clock's registers. Slew is the worst at any pin of the tree."
+puts "Skew is the spread of those arrivals over the clock's registers. Slew is the worst at any pin of the tree,"
+puts "held to $slew_limit ps at every corner and mode; the pins over it are listed in [file join $out slew_over.txt]."
 if {$failures} {
     puts "CLOCK TREE: FAIL ($failures misses)"
     exit 1

@@ -180,7 +180,9 @@ check-pin-skew-top:
 		-out $(TOP_CHECKS_OUT)/pin_skew 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)
 
-# The report goes to the hand-off.
+# The report goes to the hand-off. The script counts the register stages from the SRAM read to
+# the trigger pins in the final database, and fails unless they are the 7 that the specification
+# gives (section Read pipeline and trigger latency).
 LATENCY_REPORT = $(TOP_CHECKS_OUT)/latency/trigger_latency.txt
 
 check-latency-top: STEP_LOG = $(TOP_CHECKS_OUT)/latency.log
@@ -190,7 +192,7 @@ check-latency-top:
 	$(begin_step)
 	scripts/latency.sh $(TOP_BUILD)/final.odb \
 		--spef-slow $(TOP_PARASITICS)/SS.spef --spef-fast $(TOP_PARASITICS)/FF.spef \
-		--lane-lib-slow $(LANE_ABSTRACT)/frlt_lane_slow.lib --lane-lib-fast $(LANE_ABSTRACT)/frlt_lane_fast.lib \
+		--lane-lib-slow $(LANE_ABSTRACT)/frlt_lane_slow.lib --lane-lib-fast $(LANE_ABSTRACT)/frlt_lane_fast.lib --cycles 7 \
 		--out $(TOP_CHECKS_OUT)/latency --report $(LATENCY_REPORT) --run $(HANDOFF_RUN) 2>&1 | tee -a $(STEP_LOG)
 	$(end_step)
 

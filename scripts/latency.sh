@@ -10,7 +10,8 @@ usage: scripts/latency.sh DESIGN [options]
   --spef-fast FILE    extracted parasitics of the fast corner
   --lane-lib-slow F   partition timing view, slow corner (optional)
   --lane-lib-fast F   partition timing view, fast corner (optional)
-  --cycles N          core cycles from the SRAM read edge to the trigger flop (7)
+  --cycles N          expected register stages from the SRAM read to the trigger flop;
+                      the check fails when the design's count differs
   --limit N           latency limit in core cycles (8)
   --out DIR           logs (build/checks/latency)
   --report FILE       the figures of both corners as a text report
@@ -31,10 +32,7 @@ spef_slow=""
 spef_fast=""
 lib_slow=""
 lib_fast=""
-# The read pipeline of the specification (section Read pipeline and trigger latency) loads the
-# trigger flop 7 core cycles after the SRAM read edge. The bench checks only the last 2 of them,
-# trig_pulse two cycles after the word's cap_valid cycle, and prints no count of its own.
-cycles=7
+expected=""
 limit=8
 out=build/checks/latency
 report=""
@@ -46,7 +44,7 @@ while [ $# -gt 0 ]; do
         --spef-fast) spef_fast=$2 ;;
         --lane-lib-slow) lib_slow=$2 ;;
         --lane-lib-fast) lib_fast=$2 ;;
-        --cycles) cycles=$2 ;;
+        --cycles) expected=$2 ;;
         --limit) limit=$2 ;;
         --out) out=$2 ;;
         --report) report=$2 ;;
@@ -62,9 +60,27 @@ period=888.9
 for file in "$design" ${spef_slow:+"$spef_slow"} ${spef_fast:+"$spef_fast"} ${lib_slow:+"$lib_slow"} ${lib_fast:+"$lib_fast"}; do
     [ -r "$file" ] || fail "cannot read '$file'"
 done
-[[ $cycles =~ ^[0-9]+$ && $limit =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "cycles and limit must be numbers"
+[[ $expected =~ ^[0-9]*$ && $limit =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "cycles and limit must be numbers"
 mkdir -p "$out"
 rm -f "$out/latency_basis.txt"
+
+# Register stages
+# The cycle count is the number of registers from the SRAM read data to the
+# trigger pins in the design itself (scripts/trigger_stages.tcl).
+stages_log=$out/stages.log
+TRIGGER_STAGES_DESIGN=$design TRIGGER_STAGES_LIBERTY=$lib_slow \
+    openroad -no_splash -threads 2 -exit "$root/scripts/trigger_stages.tcl" > "$stages_log" 2>&1
+stages_status=$?
+grep -E '^STAGES (graph|state|longest|shortest|error)' "$stages_log" | sed 's/^STAGES /stages: /'
+cycles=$(awk '/^STAGES count / { print $3 }' "$stages_log")
+if [ $stages_status -ne 0 ] || ! [[ $cycles =~ ^[0-9]+$ ]]; then
+    grep -E '^(Error|\[ERROR)' "$stages_log" | head -3
+    fail "no register-stage count, see $stages_log"
+fi
+echo "stages: $cycles registers from the SRAM read data to every trigger pin"
+if [ -n "$expected" ] && [ "$expected" -ne "$cycles" ]; then
+    fail "the design has $cycles register stages from the SRAM read to the trigger pins, --cycles gives $expected"
+fi
 
 # The SRAM read edge is taken at the core_clk pin. The SRAM's own clock
 # arrives later than that, so the figure errs long; its arrival is printed.
@@ -249,12 +265,13 @@ if [ -n "$report" ]; then
     {
         echo "Trigger latency of frlt_top, run $run, commit $commit, written by scripts/latency.sh"
         echo
-        echo "The trigger flop is loaded $cycles core cycles ($period ps) after the SRAM read edge, as the"
-        echo "specification's read pipeline gives it. The bench checks the last two of those cycles"
-        echo "(trig_pulse two cycles after the word's cap_valid cycle) on every trigger. The routed output"
-        echo "path is the arrival at the trigger pin after the core_clk edge at the top's pin, through the"
-        echo "clock tree, the trigger flop and the output wires. The total takes the worst trigger pin, and"
-        echo "the limit is $limit core cycles."
+        echo "The trigger flop is loaded $cycles core cycles ($period ps) after the SRAM read edge. The count is"
+        echo "taken from $(basename "$design"), where every register path from the SRAM read data to each"
+        echo "trigger pin passes $cycles registers, the trigger flop included. Registers that hold state on a"
+        echo "loop (the sequencer's level and hit count) are left out, and no path through them is shorter."
+        echo "The routed output path is the arrival at the trigger pin after the core_clk edge at the top's"
+        echo "pin, through the clock tree, the trigger flop and the output wires. The total takes the worst"
+        echo "trigger pin, and the limit is $limit core cycles."
         echo
         echo "Corner  Cycles  trig_pulse path ps  Worst pin path ps  Worst pin      Total ps  Limit ps  Margin ps  Verdict"
         printf '%s\n' "${rows[@]}"
@@ -263,6 +280,7 @@ if [ -n "$report" ]; then
         echo "The read edge is taken at the core_clk pin, so the total errs long by the SRAM clock's"
         echo "arrival. The SRAM has a typical timing view only, so the figures are estimates."
         sed 's/^/Basis: /' "$out/latency_basis.txt" 2>/dev/null
+        grep '^STAGES longest ' "$stages_log" | sed 's/^STAGES longest /Stages of trig_pulse: /'
         echo
         echo "$result"
     } > "$report"

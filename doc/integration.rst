@@ -302,15 +302,17 @@ pin difference by up to 23 ps, and late less early came to 94.2 ps at SS
 stated then, although flat timing still passed shift hold. The partition now
 states 110 ps. On signoff-run-2 our pin-skew check of the routed top read at
 most 79.2 ps at SS (``u_lane0``) and 61.6 ps at FF, and flat timing passes
-shift hold with +5.0 ps at FF, on an AHB-to-core path (see Margins). Our clock-tree check of the routed top reports only the worst
-slew of the whole shift tree, which is the 50.4 ps at TT inside the
-``core_clk`` tree given below.
+shift hold with +5.0 ps at FF, on an AHB-to-core path (see Margins). In shift our clock-tree check sees the
+whole tree as ``test_clk``'s and reports one worst slew for it, which on
+signoff-run-1 was the 50.4 ps at TT inside the ``core_clk`` tree given below.
 
 Every register clock pin of the top saw at most 25.65 ps of slew at TT,
-against 60 ps, in both modes (signoff-run-1). Our check of every pin of the
-tree found at most 50.4 ps at TT against the same 60 ps, at the input of
-``clkbuf_leaf_82_clk_regs``, a buffer inside the ``core_clk`` tree. The same
-pin saw 53.4 ps at SS (signoff-run-1).
+against 60 ps, in both modes (signoff-run-1). Our clock-tree check holds every
+pin of each tree, buffers, gates and muxes included, to the same 60 ps at SS,
+TT and FF in both modes. On signoff-run-1 it found at most 50.4 ps at TT, at
+the input of ``clkbuf_leaf_82_clk_regs``, a buffer inside the ``core_clk``
+tree, where the same pin saw 53.4 ps at SS. On signoff-run-3 the worst pin saw
+57.5 ps at SS.
 
 The registers on the port paths stood within the spread below of their
 clock's mean arrival (signoff-run-1). The ``core_clk`` limit of 44.4 ps is 5%
@@ -626,8 +628,10 @@ Margins
      - 167.0 ps, spread 11.4 ps
      - signoff-run-1
 
-The trigger latency is 7 core cycles of 888.9 ps from the SRAM read edge plus
-the routed path from the ``core_clk`` pin to the worst trigger pin,
+The trigger latency is 7 core cycles of 888.9 ps from the SRAM read edge,
+one for each register stage that the latency check counts from the SRAMs' read
+data to the trigger pins in the final database, plus the routed path from the
+``core_clk`` pin to the worst trigger pin,
 ``trig_code[5]``, which took 578.3 ps at SS and 341.1 ps at FF.
 
 Sign-off times the partitions inside the top by their views, so the flat

@@ -564,10 +564,15 @@ E7     ``frlt_sequencer``                ``trig_pulse`` and ``trig_code`` output
 A word is therefore on the capture port 5 cycles after its read, and the
 trigger flop is loaded 7 cycles after the read of the word that completes the
 sequence, which puts ``trig_pulse`` 2 cycles after that word's ``cap_valid``
-cycle. The top's own testbench measured exactly these figures on the RTL: 5
-cycles from the SRAM read edge to ``cap_valid``, ``trig_pulse`` 2 cycles after
-that, and the trigger flop loaded 7 cycles after the read edge. The trigger
-reaches its pin one clock-to-output plus output path after edge 7. The
+cycle. The top's testbench checks the last 2 of those cycles on every trigger
+but cannot see the SRAM read. The latency check therefore counts the 7 in the
+top's final database: every register path from the four SRAMs' read data to
+each trigger pin must pass the same number of registers, the trigger flop
+included, and that number must be 7. Registers on a loop, which are the
+sequencer's level, hit count and arming state, carry earlier words' hits and
+are left out of the count, but no path through them may be shorter. The
+synthesized top has 7 on every path to ``trig_pulse`` and ``trig_code``. The
+trigger reaches its pin one clock-to-output plus output path after edge 7. The
 output budget gives the chip 445 ps of the cycle, which leaves the block
 888.9 - 445 = 443.9 ps for that, so the latency from the read to the trigger
 pin is at most 7 × 888.9 + 443.9 = 6,666 ps against the requirement of 8

@@ -37,6 +37,29 @@ and are not kept.
    * - ``scripts/latency.sh``
      - ``--limit 7`` (cycles) on the placed top
      - fails, margin -136.5 ps
+   * - ``scripts/clock_tree.tcl``, slew at every corner and mode
+     - ``-slew 40`` on the partition's final database built from commit
+       343777b, with the flow's own extraction read as each corner's SPEF
+     - exit 1, over at SS in both modes (42.7 ps on the ``core_clk`` tree at
+       ``clkbuf_leaf_24_core_clk_regs/A``, 8 pins over; 40.6 ps on the
+       ``rclk`` tree, 9 pins over), within at TT (33.2 ps) and FF; the
+       script as it stood before, which held only TT, passed the same input
+   * - ``scripts/clock_tree.tcl``, top
+     - the synthesized top and partition netlists, without a tree, with SPEF
+       files that hold one net each
+     - exit 1, slew over 60 ps on every clock at SS, TT and FF, ``test_clk``
+       in shift included (11,610 of its 11,629 tree pins over at SS); the
+       same run with an empty SPEF stops in every session, "syntax error"
+   * - ``scripts/latency.sh``, register stages
+     - unplaced databases of the synthesized top, one with a register added
+       in front of ``u_sequencer/fire_e6``, one in front of
+       ``u_merge/data_e3[0]`` alone; ``--limit 6`` on the unchanged copy;
+       the partition's database in place of the top's
+     - each exits 1: "the design has 8 register stages from the SRAM read to
+       the trigger pins, --cycles gives 7" (without ``--cycles``, 7,209.2 ps
+       against 7,111.2 ps at SS); "7 to 8 stages after the read at
+       trig_pulse and 8 more trigger pins"; margin -986.9 ps at SS; "no
+       fakeregfile_128x64 instance". The unchanged copy passes with 7 stages
    * - ``scripts/flat_timing.tcl``
      - partition SPEF with every capacitance multiplied by 20
      - fails; the same inputs with the real SPEF pass

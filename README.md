@@ -59,12 +59,12 @@ checks, except where a row names another run.
 | core_clk port-register skew (sign-off) | 44.4 ps | 30.6 ps at SS (0 of 147 over) | signoff-run-3 | met |
 | core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 470.1 ps, 87.1 ps at SS | signoff-run-3 | met |
 | hclk skew, top (own script) | 80 ps | 2.8 ps at SS (3.0 ps at TT, 3.2 ps at FF), 88 registers | signoff-run-3 | met |
-| Clock-tree slew, top (own script, every tree pin) | 60 ps | 54.5 ps at TT (57.5 ps at SS) | signoff-run-3 | met |
-| Trigger latency (bench cycles plus routed output path) | 8 core cycles, 7,111 ps | 7 cycles + 595.1 ps = 6,817.4 ps (SS); 6,580.4 ps (FF) | signoff-run-3 | met |
+| Clock-tree slew, top (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 57.5 ps at SS (54.5 ps at TT) | signoff-run-3 | met |
+| Trigger latency (register stages from the SRAM read counted in the top's netlist, plus routed output path) | 8 core cycles, 7,111 ps | 7 stages + 595.1 ps = 6,817.4 ps (SS); 6,580.4 ps (FF) | signoff-run-3; stages on the synthesized top at 61777b6 | met |
 | Static IR drop, top | 2.5% | 1.64% (estimate, SRAMs at 5 mW each) | signoff-run-3 | met |
 | Static IR drop, partition | 0.5% | 0.41% | signoff-run-3 | met |
 | rclk insertion, skew in the partition | 350 ps, 80 ps | 179.8 ps, 18.9 ps (SS) | signoff-run-3 | met |
-| Clock-tree slew, partition (every corner and mode) | 60 ps | 41.9 ps (SS, core_clk's tree; rclk's 38.7 ps) | signoff-run-3 | met |
+| Clock-tree slew, partition (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 41.9 ps (SS, core_clk's tree; rclk's 38.7 ps) | signoff-run-3 | met |
 | Gray pointer bits | 500 ps, 100 ps spread | 397.0 ps, 40.8 ps (SS); 195.4 ps, 14.0 ps (FF) | signoff-run-3 | met |
 | SLVT share | at most 25% a level | 17.5% partition; 14.4% top | signoff-run-3 | met |
 | Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top | signoff-run-3 | met |

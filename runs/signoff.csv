@@ -1,19 +1,19 @@
 name,figure,value
 frlt_lane,bench_line_gbps,96
 frlt_lane,bench_payload_gbps,93
-frlt_lane,cell_area_um2,1817.09
-frlt_lane,core_area_um2,3058.3
-frlt_lane,die_area_um2,3302.54
-frlt_lane,excepted_endpoints,770
-frlt_lane,exceptions,20
-frlt_lane,hold_slack_ns,0.013639
+frlt_lane,cell_area_um2,1802.7
+frlt_lane,core_area_um2,2993.92
+frlt_lane,die_area_um2,3235.83
+frlt_lane,excepted_endpoints,772
+frlt_lane,exceptions,22
+frlt_lane,hold_slack_ns,0.013685
 frlt_lane,max_delays_ns,2.8889
 frlt_lane,period_ns,0.8889
-frlt_lane,power_mw,3.99137
-frlt_lane,setup_slack_ns,0.037215
-frlt_lane,synth_cells,12809
-frlt_lane,timed_endpoints,5478
-frlt_lane,wire_length_um,51464.5
+frlt_lane,power_mw,4.00678
+frlt_lane,setup_slack_ns,0.015201
+frlt_lane,synth_cells,12657
+frlt_lane,timed_endpoints,5494
+frlt_lane,wire_length_um,51375.2
 frlt_top,bench_line_gbps,96
 frlt_top,bench_payload_gbps,93
 frlt_top,cell_area_um2,5116.85

@@ -115,7 +115,8 @@
    "+test=resets",
    "+test=ahb",
    "+test=trigger",
-   "+test=drops"
+   "+test=drops",
+   "+test=failed_heads"
   ]
  },
  "spec": "doc/plan.rst",

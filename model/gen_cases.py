@@ -34,6 +34,7 @@ The lines after that are operations for the bench:
           STATUS.aligned between the first loss and the next loss or delivery. ERRORS[0] is
           not predicted
     0x32  CNT_DROPPED rise in one pass, data[15:0]
+    0x33  super-block data[15:0] may be dropped
 
 Drop lines come from the model of the deskew's vote and release 1.2's drop count, run over
 repeated passes of the set with the lanes in step. Offsets count delivered super-blocks from the scenario's first one. Errors that a set carries
@@ -486,6 +487,80 @@ def case_drops(folder):
     write_case(folder, superblocks, base, seeds, drop_lines(superblocks))
 
 
+# Bytes that the bench spoils with an invalid symbol, away from words 0 and 1
+SPOILED_BYTES = (22, 72, 145, 159)
+
+
+def spoil(block):
+    """Four invalid symbols: the flagged-byte rule fails the record, and words 0 and 1 stay intact."""
+    for position in SPOILED_BYTES:
+        block.symbols[position] = fm.INVALID_SYMBOLS[0]
+    assert fm.receive_block(block.words(), block.seed)[0] == 3
+
+
+def gf_solve(rows):
+    """Solve a square system over GF(2^8), each row its coefficients followed by the right side."""
+    rows = [list(row) for row in rows]
+    size = len(rows)
+    for column in range(size):
+        pivot = next(r for r in range(column, size) if rows[r][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = rows[column][column]
+        rows[column] = [fm.gf_div(value, scale) for value in rows[column]]
+        for r in range(size):
+            if r != column and rows[r][column]:
+                factor = rows[r][column]
+                rows[r] = [a ^ fm.gf_mul(factor, b) for a, b in zip(rows[r], rows[column])]
+    return [row[size] for row in rows]
+
+
+def steer_sequence(block, positions, other, sequence):
+    """Errors at three block bytes that put the codeword within two bytes of another codeword
+    whose byte 1 is sequence, the second difference at block byte other.
+
+    The difference of the two codewords is a codeword of weight five on bytes 1, other and the
+    three positions. Codewords on five given bytes form a space of dimension one, so the
+    difference follows from its byte 1.
+    """
+    delta = block.plain[1] ^ sequence
+    unknowns = list(positions) + [other]
+    rows = []
+    for j in range(fm.PARITY_BYTES):
+        row = [fm.gf_alpha(j * (255 - b)) for b in unknowns]
+        rows.append(row + [fm.gf_mul(delta, fm.gf_alpha(j * (255 - 1)))])
+    values = gf_solve(rows)
+    for position, value in zip(positions, values):
+        line = block.scrambled_byte(position) ^ value
+        block.symbols[position] = fm.DATA_SYMBOLS[line]
+    block.miscorrected = True
+    count, data = fm.receive_block(block.words(), block.seed)
+    assert count == 2 and data[1] == sequence, (count, data[1])
+
+
+def case_failed_heads(folder):
+    """A failed block whose super-block is dropped on a mismatch, and a failed block in steady traffic.
+
+    In super-block 0xD1 lane 0's block carries four invalid symbols, so its record fails, and lane
+    2's block carries three byte errors at bytes 3 to 5 that put it within two bytes of a codeword
+    whose byte 1 is 0xD9, so its record claims two corrections and its number is 0xD9. 0xD1 is
+    never delivered. Lanes 1 and 3 are behind lane 2 and discard, and lane 2 keeps its head until
+    its writer overflows it, which the model does not follow, so 0xD2 may be dropped as well. It
+    must never go out with lane 0's failed block of 0xD1. In super-block 0xD4 lane 3 fails alone
+    and is delivered with cap_err.
+    """
+    rng = Rng(707)
+    seeds = fm.RESET_SEEDS
+    count = 8
+    base = 0xCE
+    superblocks = traffic(rng, count, base, seeds)
+    mismatched = 0xD1 - base
+    spoil(superblocks[mismatched].lanes[0])
+    steer_sequence(superblocks[mismatched].lanes[2], (3, 4, 5), rng.between(6, 251), 0xD9)
+    spoil(superblocks[0xD4 - base].lanes[3])
+    lines = [info_line(0x30, 0, mismatched), info_line(0x33, 0, mismatched + 1)]
+    write_case(folder, superblocks, base, seeds, lines)
+
+
 def case_near_marker(folder):
     """Data symbols one bit from K0, some hit so that they read as K0, and markers hit by one bit.
 
@@ -779,6 +854,7 @@ SETS = {
     "workload": case_workload,
     "uncorrectable": case_uncorrectable,
     "drops": case_drops,
+    "failed_heads": case_failed_heads,
     "miscorrected": case_miscorrected,
     "near_marker": case_near_marker,
     "trigger": case_trigger,

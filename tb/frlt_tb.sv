@@ -27,6 +27,7 @@ module frlt_tb;
   localparam logic [11:0] SEQ_STATUS = 12'h304;
   localparam logic [31:0] ID_VALUE = 32'h4652_4C54;
   localparam logic [31:0] LOCK_CFG_RESET = 32'h0010_0410;
+  localparam logic [8:0]  INVALID_SYMBOL = 9'h1CB;
 
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
@@ -199,6 +200,7 @@ module frlt_tb;
   int           case_superblocks;
   int           case_words;
   bit           must_drop [MAX_SUPERBLOCKS];
+  bit           may_drop [MAX_SUPERBLOCKS];
   int           drops_per_pass;
   int           counted_per_pass;
 
@@ -239,6 +241,7 @@ module frlt_tb;
     counted_per_pass = -1;
     for (int k = 0; k < MAX_SUPERBLOCKS; k++) begin
       must_drop[k] = 1'b0;
+      may_drop[k] = 1'b0;
     end
     for (int i = 7; i < 7 + info_count(); i++) begin
       if (info_rows[i][143:136] == 8'h30) begin
@@ -247,6 +250,9 @@ module frlt_tb;
       end
       if (info_rows[i][143:136] == 8'h32) begin
         counted_per_pass = int'(info_rows[i][15:0]);
+      end
+      if (info_rows[i][143:136] == 8'h33) begin
+        may_drop[info_rows[i][4:0]] = 1'b1;
       end
     end
     if (counted_per_pass < 0) begin
@@ -275,6 +281,8 @@ module frlt_tb;
   longint invalid_word [4];
   int     invalid_symbol [4];
   longint swapped_word [4];
+  longint spoil_first [4];
+  int     spoil_count [4];
 
   function automatic logic [35:0] source_word(input int lane, input longint index);
     int wrapped;
@@ -300,6 +308,18 @@ module frlt_tb;
     end
     if (index == swapped_word[lane]) begin
       word[17:0] = {word[8:0], word[17:9]};
+    end
+    // Spoiled blocks carry an invalid symbol at bytes 22, 72, 145 and 159, so their records fail
+    // on the flagged-byte rule while words 0 and 1 stay intact
+    if (index / 64 >= spoil_first[lane] && index / 64 < spoil_first[lane] + longint'(spoil_count[lane])) begin
+      case (int'(index % 64))
+        5: word[26:18] = INVALID_SYMBOL;
+        18: word[8:0] = INVALID_SYMBOL;
+        36: word[17:9] = INVALID_SYMBOL;
+        39: word[35:27] = INVALID_SYMBOL;
+        default: begin
+        end
+      endcase
     end
     // Invalid symbols at the last symbol of every 32nd word of the receiver's framing and at the
     // first symbol of the word 17 later. The lane's own alignment then reaches a run of 16 valid
@@ -440,10 +460,42 @@ module frlt_tb;
     free_before = NEVER;
   endtask
 
+  // Each lane's columns of word 1 name the set super-block that its block came from. This holds
+  // for flagged super-blocks too, since a failed record leaves the bytes as received and a block
+  // spoiled by the bench keeps word 1 intact. A garbled column names none and is not judged.
+  task automatic check_lane_columns();
+    int owner [4];
+    bit mixed;
+    string numbers;
+    mixed = 1'b0;
+    numbers = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      owner[lane] = -1;
+      for (int k = 0; k < case_superblocks; k++) begin
+        if (expect_rows[k * 62][32 * lane +: 32] == cap_data[32 * lane +: 32]) begin
+          owner[lane] = owner[lane] == -1 ? k : -2;
+        end
+      end
+      for (int other = 0; other < lane; other++) begin
+        if (owner[lane] >= 0 && owner[other] >= 0 && owner[lane] != owner[other]) begin
+          mixed = 1'b1;
+        end
+      end
+    end
+    if (mixed) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        numbers = {numbers, owner[lane] < 0 ? " --" : $sformatf(" %h", 8'(info_rows[1][7:0] + 8'(owner[lane])))};
+      end
+      fail($sformatf("super-block after %0d mixes blocks: lanes 0 to 3 hold those of super-blocks%s, cap_err %b",
+                     last_block, numbers, cap_err));
+    end
+  endtask
+
   task automatic start_burst();
     int matched;
     longint limit;
     longint block;
+    check_lane_columns();
     matched = -1;
     for (int k = 0; k < case_superblocks; k++) begin
       if (expect_rows[k * 62][127:0] == cap_data) begin
@@ -484,7 +536,8 @@ module frlt_tb;
       burst_bad = 1'b1;
     end
     for (longint missing = last_block + 1; missing < block; missing++) begin
-      if (missing >= free_before && !must_drop[missing % longint'(case_superblocks)]) begin
+      if (missing >= free_before && !must_drop[missing % longint'(case_superblocks)] &&
+          !may_drop[missing % longint'(case_superblocks)]) begin
         fail($sformatf("super-block %0d missing", missing));
         break;
       end
@@ -2831,6 +2884,180 @@ module frlt_tb;
     steady(2 * case_superblocks, "drops tail");
   endtask
 
+  // Run: failed_heads
+  // Two passes of the failed_heads set, read in the gaps after the set's last super-block. Lane 0's
+  // failed block of 0xD1 must never go out, neither with 0xD1, whose lanes disagree, nor with a
+  // later super-block, while lane 3's failed block of 0xD4 goes out with its own super-block.
+  task automatic failed_head_passes(input string what);
+    logic [31:0] corrected [2];
+    logic [31:0] failed [2];
+    logic [31:0] delivered [2];
+    logic [31:0] dropped [2];
+    logic [31:0] errors;
+    longint block;
+    longint first;
+    bit seen;
+
+    block = last_block + 1;
+    while ((block % longint'(case_superblocks)) != longint'(case_superblocks - 1)) begin
+      block++;
+    end
+    wait_delivered(block, what);
+    clear_errors();
+    read_counters(corrected[0], failed[0], delivered[0], dropped[0]);
+    first = block + 1;
+    block += 2 * longint'(case_superblocks);
+    wait_delivered(block, what);
+    read_counters(corrected[1], failed[1], delivered[1], dropped[1]);
+    reg_read(ERRORS, errors);
+
+    if (corrected[1] - corrected[0] != 2 * info_rows[4][31:0]) begin
+      fail($sformatf("%s: CNT_CORRECTED rose by %0d over two passes, expected %0d", what, corrected[1] - corrected[0],
+                     2 * info_rows[4][31:0]));
+    end
+    if (failed[1] - failed[0] != 2 * info_rows[5][31:0]) begin
+      fail($sformatf("%s: CNT_FAILED rose by %0d over two passes, expected %0d", what, failed[1] - failed[0],
+                     2 * info_rows[5][31:0]));
+    end
+    if (delivered[1] - delivered[0] < 32'(2 * case_superblocks - 4) ||
+        delivered[1] - delivered[0] > 32'(2 * case_superblocks - 2)) begin
+      fail($sformatf("%s: CNT_DELIVERED rose by %0d over two passes", what, delivered[1] - delivered[0]));
+    end
+    if (dropped[1] - dropped[0] < 32'd2) begin
+      fail($sformatf("%s: CNT_DROPPED rose by %0d over two passes", what, dropped[1] - dropped[0]));
+    end
+    $display("frlt_tb: %s: CNT_DELIVERED +%0d, CNT_DROPPED +%0d, ERRORS %h over two passes", what,
+             delivered[1] - delivered[0], dropped[1] - dropped[0], errors[4:0]);
+    if (errors[4:1] != 4'b1101) begin
+      fail($sformatf("%s: ERRORS %h, expected the mismatch, failed-record and drop bits alone in bits 4 to 1", what,
+                     errors[4:0]));
+    end
+
+    // super-blocks with a failed lane that the set expects delivered
+    for (int k = 0; k < case_superblocks; k++) begin
+      if (!expect_rows[k * 62][132] || must_drop[k] || may_drop[k]) begin
+        continue;
+      end
+      for (longint pass = first; pass < block; pass += longint'(case_superblocks)) begin
+        seen = 1'b0;
+        foreach (intact_blocks[i]) begin
+          seen |= intact_blocks[i] == pass + longint'(k);
+        end
+        if (!seen) begin
+          fail($sformatf("%s: super-block %0d, with a failed lane, not delivered intact with cap_err", what,
+                         pass + longint'(k)));
+        end
+      end
+    end
+  endtask
+
+  // Lane 0 30 characters late, its block n spoiled. Lane 1 is reset in the middle of its block n,
+  // so n is cut, and lane 0 is reset once its block n is complete at the top, for 34 cycles and
+  // extra_cycles more. Lane 0's failed block must not be read with whatever the others agree on.
+  task automatic failed_head_behind_resets(input int extra_cycles, input string what);
+    longint block;
+    block = newest_block() + 2;
+    spoil_first[0] = block;
+    spoil_count[0] = 1;
+    while (lane_block(1) < block || lane_position(1) < 20) begin
+      @(posedge rclk[1]);
+    end
+    allow_gap();
+    lane_rst_n[1] <= #0.2 1'b0;
+    repeat (34) @(posedge rclk[1]);
+    lane_rst_n[1] <= #0.2 1'b1;
+    while (lane_block(0) < block + 1 || lane_position(0) < 50) begin
+      @(posedge rclk[0]);
+    end
+    lane_rst_n[0] <= #0.2 1'b0;
+    repeat (34 + extra_cycles) @(posedge rclk[0]);
+    lane_rst_n[0] <= #0.2 1'b1;
+    resets_applied += 2;
+    enable_time = $realtime;
+    wait_lock(4'hF, 2000.0, {what, ": relock"});
+    steady(3, {what, ": traffic after the resets"});
+    spoil_count[0] = 0;
+  endtask
+
+  // Lane 0 ahead of the others, cut in the middle of a block by a reset or a disable, and its
+  // next twelve blocks spoiled. Once it has relocked, each of those failed blocks must go out
+  // with its own super-block or not at all, never with the super-block before it.
+  task automatic failed_heads_after_cut(input int lead, input bit by_reset, input string what);
+    longint block;
+    disable_lanes();
+    set_skew(0, 0, 4);
+    set_skew(1, lead, 9);
+    set_skew(2, lead, 1);
+    set_skew(3, lead, 15);
+    bring_up(4'hF, 500.0, {what, ": lock"});
+    steady(2, what);
+    block = lane_block(0) + 1;
+    while (lane_block(0) < block || lane_position(0) < 20) begin
+      @(posedge rclk[0]);
+    end
+    spoil_first[0] = block + 1;
+    spoil_count[0] = 12;
+    allow_gap();
+    if (by_reset) begin
+      pulse_lane_reset(0);
+    end else begin
+      reg_write(CTRL, 32'hE);
+      repeat (20) @(posedge core_clk);
+      reg_write(CTRL, 32'hF);
+    end
+    while (lane_block(0) < block + 13) begin
+      #10.0;
+    end
+    enable_time = $realtime;
+    wait_lock(4'hF, 500.0, {what, ": lock once the failed blocks have passed"});
+    steady(3, {what, ": traffic after the failed blocks"});
+    spoil_count[0] = 0;
+  endtask
+
+  task automatic run_failed_heads();
+    int lags [3] = '{58, 35, 12};
+    int extra [4] = '{2, 90, 180, 266};
+
+    // Mismatch next to a failed block, lane 0 late by each lag in turn
+    load_case("failed_heads");
+    set_skew(0, lags[0], 5);
+    set_skew(1, 0, 7);
+    set_skew(2, 0, 13);
+    set_skew(3, 0, 2);
+    power_on();
+    foreach (lags[i]) begin
+      if (i == 0) begin
+        bring_up(4'hF, 500.0, "failed heads lock");
+      end else begin
+        allow_gap();
+        reg_write(CTRL, 32'hE);
+        repeat (20) @(posedge core_clk);
+        set_skew(0, lags[i], 5);
+        enable_lanes(4'hF);
+        wait_lock(4'hF, 500.0, $sformatf("lock with lane 0 %0d characters late", lags[i]));
+      end
+      steady(2, "failed heads");
+      failed_head_passes($sformatf("lane 0 %0d characters late", lags[i]));
+    end
+
+    // Failed block held across lane resets
+    switch_case("clean");
+    set_skew(0, 30, 5);
+    set_skew(1, 0, 7);
+    set_skew(2, 0, 13);
+    set_skew(3, 0, 2);
+    bring_up(4'hF, 500.0, "lock with lane 0 30 characters late");
+    steady(2, "lane 0 30 characters late");
+    foreach (extra[i]) begin
+      failed_head_behind_resets(extra[i], $sformatf("failed block behind lane resets, lane 0 held %0d cycles more",
+                                                    extra[i]));
+    end
+
+    // Failed blocks after a cut on a leading lane
+    failed_heads_after_cut(58, 1'b1, "lane 0 58 characters ahead, reset");
+    failed_heads_after_cut(54, 1'b0, "lane 0 54 characters ahead, disabled");
+  endtask
+
   // Main
   initial begin
     string test;
@@ -2862,6 +3089,8 @@ module frlt_tb;
       invalid_word[lane] = NEVER;
       invalid_symbol[lane] = 0;
       swapped_word[lane] = NEVER;
+      spoil_first[lane] = NEVER;
+      spoil_count[lane] = 0;
       lane_data[lane] = '0;
     end
     last_block = -1;
@@ -2937,6 +3166,7 @@ module frlt_tb;
       "ahb": run_ahb();
       "trigger": run_trigger();
       "drops": run_drops();
+      "failed_heads": run_failed_heads();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

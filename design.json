@@ -116,7 +116,8 @@
    "+test=ahb",
    "+test=trigger",
    "+test=drops",
-   "+test=failed_heads"
+   "+test=failed_heads",
+   "+test=hunt"
   ]
  },
  "spec": "doc/plan.rst",

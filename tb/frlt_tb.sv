@@ -283,6 +283,7 @@ module frlt_tb;
   longint swapped_word [4];
   longint spoil_first [4];
   int     spoil_count [4];
+  bit     hunt_pattern [4];
 
   function automatic logic [35:0] source_word(input int lane, input longint index);
     int wrapped;
@@ -320,6 +321,11 @@ module frlt_tb;
         default: begin
         end
       endcase
+    end
+    // Symbol 0 of characters 8, 24, ... 120 of every block invalid: eight invalid characters in
+    // any 64 words, none of them the marker's
+    if (hunt_pattern[lane] && index % 8 == 4) begin
+      word[8:0] = 9'h000;
     end
     // Invalid symbols at the last symbol of every 32nd word of the receiver's framing and at the
     // first symbol of the word 17 later. The lane's own alignment then reaches a run of 16 valid
@@ -3058,6 +3064,47 @@ module frlt_tb;
     failed_heads_after_cut(54, 1'b0, "lane 0 54 characters ahead, disabled");
   endtask
 
+  // Run: hunt
+  // Symbol 0 of characters 8, 24, ... 120 invalid: eight invalid characters in any 64 words and none
+  // in the marker's, under a run length of 7 and invalid limits of 9 to 16. The hunt counts invalid
+  // characters over windows that restart at each marker sighting, so no window reaches the limit
+  // and the first marker pair gives block lock, from a new bit offset each time.
+  task automatic run_hunt();
+    logic [31:0] status;
+    int locks;
+    load_case("clean");
+    for (int lane = 0; lane < 4; lane++) begin
+      hunt_pattern[lane] = 1'b1;
+    end
+    power_on();
+    write_seeds();
+    for (int limit = 9; limit <= 16; limit++) begin
+      disable_lanes();
+      for (int lane = 0; lane < 4; lane++) begin
+        set_skew(lane, 3 * lane, (5 * limit + 9 * lane) % 36);
+      end
+      reg_write(LOCK_CFG, {8'h00, 8'(limit), 8'h04, 8'h07});
+      enable_lanes(4'hF);
+      locks = locks_checked;
+      wait_lock(4'hF, 500.0, $sformatf("hunt under an invalid limit of %0d", limit));
+      // Every block fails on the flagged-byte rule, so nothing need be delivered
+      allow_gap();
+      repeat (locks_checked > locks ? 6 : 0) begin
+        #50.0;
+        reg_read(STATUS, status);
+        if (status[7:0] != 8'hFF) begin
+          fail($sformatf("lock lost at eight invalid characters a block under a limit of %0d (STATUS %h)", limit,
+                         status));
+          break;
+        end
+      end
+    end
+    disable_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      hunt_pattern[lane] = 1'b0;
+    end
+  endtask
+
   // Main
   initial begin
     string test;
@@ -3091,6 +3138,7 @@ module frlt_tb;
       swapped_word[lane] = NEVER;
       spoil_first[lane] = NEVER;
       spoil_count[lane] = 0;
+      hunt_pattern[lane] = 1'b0;
       lane_data[lane] = '0;
     end
     last_block = -1;
@@ -3167,6 +3215,7 @@ module frlt_tb;
       "trigger": run_trigger();
       "drops": run_drops();
       "failed_heads": run_failed_heads();
+      "hunt": run_hunt();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

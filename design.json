@@ -117,7 +117,8 @@
    "+test=trigger",
    "+test=drops",
    "+test=failed_heads",
-   "+test=hunt"
+   "+test=hunt",
+   "+test=stopped_status +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",

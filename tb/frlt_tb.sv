@@ -27,6 +27,7 @@ module frlt_tb;
   localparam logic [11:0] SEQ_STATUS = 12'h304;
   localparam logic [31:0] ID_VALUE = 32'h4652_4C54;
   localparam logic [31:0] LOCK_CFG_RESET = 32'h0010_0410;
+  localparam logic [31:0] STATUS_RESET = 32'h000A_0000;
   localparam logic [8:0]  INVALID_SYMBOL = 9'h1CB;
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -56,12 +57,29 @@ module frlt_tb;
     forever #2.0 hclk = ~hclk;
   end
 
-  // Lane clocks share the rate and differ in phase
+  // Lane clocks share the rate and differ in phase. A lane whose rclk_run bit is low holds its
+  // clock low, while its line time goes on: each rising edge it misses still steps lane_tick, so
+  // the lane comes back at the line position the other lanes have reached.
+  logic [3:0] rclk_run;
+  longint     lane_tick [4];
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_rclk
     initial begin
+      bit rising;
       rclk[lane] = 1'b0;
+      rising = 1'b0;
       #(0.05 + 0.29 * lane);
-      forever #0.75 rclk[lane] = ~rclk[lane];
+      forever begin
+        #0.75;
+        rising = ~rising;
+        if (!rising) begin
+          rclk[lane] = 1'b0;
+        end else if (rclk_run[lane]) begin
+          rclk[lane] = 1'b1;
+        end else begin
+          lane_tick[lane] = lane_tick[lane] + 1;
+        end
+      end
     end
   end
 
@@ -270,7 +288,6 @@ module frlt_tb;
   // bit offset in the PHY word and the skew. Marker flips, invalid words and single
   // invalid or swapped symbols come on top.
   // A word changes 0.6 ns after its rclk edge, the latest arrival the specification allows.
-  longint lane_tick [4];
   int     lane_delay [4];
   int     garbage_left [4];
   longint flip_first [4];
@@ -3105,6 +3122,93 @@ module frlt_tb;
     end
   endtask
 
+  // Stopped lane clocks
+  // A lane whose rclk was stopped through a core reset is reset itself once its clock runs. Until
+  // then, and after it, the core must show the reset values: no lock on a disabled lane, and no
+  // record, cut or drop from entries its elastic buffer held before the clock stopped.
+  task automatic power_on_stopped();
+    rclk_run = 4'h0;
+    lane_rst_n = 4'hF;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (64) @(posedge core_clk);
+    core_rst_n <= #0.2 1'b1;
+    pulse_hresetn();
+    repeat (10) @(posedge hclk);
+    for (int i = 0; i < 1024; i++) begin
+      shadow[i] = '0;
+    end
+    check_wait_states = 1'b1;
+  endtask
+
+  // Lanes whose clocks are stopped get them back with their resets low, held for cycles edges
+  task automatic release_lane_reset(input int lane, input int cycles);
+    repeat (cycles) @(posedge rclk[lane]);
+    lane_rst_n[lane] <= #0.2 1'b1;
+  endtask
+
+  task automatic restart_lanes(input logic [3:0] lanes, input int cycles);
+    lane_rst_n = lane_rst_n & ~lanes;
+    rclk_run = rclk_run | lanes;
+    fork
+      if (lanes[0]) release_lane_reset(0, cycles);
+      if (lanes[1]) release_lane_reset(1, cycles);
+      if (lanes[2]) release_lane_reset(2, cycles);
+      if (lanes[3]) release_lane_reset(3, cycles);
+    join
+    resets_applied += $countones(lanes);
+  endtask
+
+  task automatic core_reset_cycles(input int cycles);
+    @(posedge core_clk);
+    core_rst_n <= #0.2 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= #0.2 1'b1;
+    resets_applied++;
+    for (int i = 0; i < 1024; i++) begin
+      shadow[i] = '0;
+    end
+    core_transfers = 0;
+  endtask
+
+  // Run: stopped_status
+  // STATUS after power-up with no lane clock running, and after core resets taken with the clocks
+  // of locked lanes stopped. The run's plusargs ask the simulator for random initial values, so a
+  // lane whose rclk side was never reset holds random lock levels. The core reset disables every
+  // lane, and a disabled lane shows no lock.
+  task automatic run_stopped_status();
+    logic [3:0] stopped [4] = '{4'hF, 4'h2, 4'h9, 4'h4};
+    power_on_stopped();
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after power-up with the lane clocks stopped");
+    restart_lanes(4'hF, 40);
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS once the lane clocks run");
+
+    // Locked lanes, from a full reset with every clock running
+    power_on();
+    load_case("clean");
+    set_skew(0, 4, 3);
+    set_skew(1, 0, 21);
+    set_skew(2, 11, 0);
+    set_skew(3, 6, 30);
+    foreach (stopped[i]) begin
+      bring_up(4'hF, 500.0, "lock before the lane clocks stop");
+      steady(1, "traffic before the lane clocks stop");
+      allow_gap();
+      wait_lane_position(i, 10 + 17 * i);
+      rclk_run = ~stopped[i];
+      #(100.0 + 100.0 * i);
+      core_reset_cycles(64 + 20 * i);
+      check_after_core_reset($realtime, $sformatf("core reset with lanes %b stopped", stopped[i]));
+      reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, $sformatf("STATUS after a core reset with lanes %b stopped",
+                                                                stopped[i]));
+      restart_lanes(stopped[i], 34);
+      #200.0;
+      reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, $sformatf("STATUS once lanes %b run again", stopped[i]));
+    end
+    bring_up(4'hF, 500.0, "lock after the stopped clocks");
+    steady(2, "traffic after the stopped clocks");
+  endtask
+
   // Main
   initial begin
     string test;
@@ -3122,6 +3226,7 @@ module frlt_tb;
     resets_applied = 0;
     worst_lock_ns = 0.0;
     random_state = 32'h9E37_79B9;
+    rclk_run = 4'hF;
     case_superblocks = 6;
     case_words = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -3216,6 +3321,7 @@ module frlt_tb;
       "drops": run_drops();
       "failed_heads": run_failed_heads();
       "hunt": run_hunt();
+      "stopped_status": run_stopped_status();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

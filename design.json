@@ -118,7 +118,8 @@
    "+test=drops",
    "+test=failed_heads",
    "+test=hunt",
-   "+test=stopped_status +verilator+rand+reset+2"
+   "+test=stopped_status +verilator+rand+reset+2",
+   "+test=stopped_counters +verilator+rand+reset+2"
   ]
  },
  "spec": "doc/plan.rst",

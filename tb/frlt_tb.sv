@@ -3171,6 +3171,20 @@ module frlt_tb;
     core_transfers = 0;
   endtask
 
+  task automatic expect_quiet_counters(input string what);
+    logic [31:0] errors;
+    logic [31:0] corrected;
+    logic [31:0] failed;
+    logic [31:0] delivered;
+    logic [31:0] dropped;
+    reg_read(ERRORS, errors);
+    read_counters(corrected, failed, delivered, dropped);
+    if (errors != 32'h0 || corrected != 32'h0 || failed != 32'h0 || delivered != 32'h0 || dropped != 32'h0) begin
+      fail($sformatf("%s: ERRORS %h, CNT_DELIVERED %0d, CNT_DROPPED %0d, CNT_CORRECTED %0d, CNT_FAILED %0d, %s",
+                     what, errors, delivered, dropped, corrected, failed, "expected all 0"));
+    end
+  endtask
+
   // Run: stopped_status
   // STATUS after power-up with no lane clock running, and after core resets taken with the clocks
   // of locked lanes stopped. The run's plusargs ask the simulator for random initial values, so a
@@ -3204,6 +3218,48 @@ module frlt_tb;
       restart_lanes(stopped[i], 34);
       #200.0;
       reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, $sformatf("STATUS once lanes %b run again", stopped[i]));
+    end
+    bring_up(4'hF, 500.0, "lock after the stopped clocks");
+    steady(2, "traffic after the stopped clocks");
+  endtask
+
+  // Run: stopped_counters
+  // Power-up from random initial values, as for stopped_status, with no lane clock running and no
+  // CTRL write, then each lane's clock started under its reset. Then, in traffic, one lane's clock
+  // stops with its reset released, 100 to 400 ns before a core reset of 64 to 128 cycles, and once
+  // the clock runs again the lane is reset for 34 cycles. The stop points fall a few words after a
+  // block's word 0 on each lane, so that in some rounds the stopped elastic buffer still holds that
+  // word 0. No lane sends a block meanwhile, so ERRORS and every counter must read 0 throughout.
+  task automatic run_stopped_counters();
+    int positions [12] = '{9, 12, 15, 10, 13, 16, 11, 14, 9, 12, 15, 10};
+    int lane;
+    power_on_stopped();
+    #300.0;
+    expect_quiet_counters("power-up with the lane clocks stopped");
+    restart_lanes(4'hF, 40);
+    #500.0;
+    expect_quiet_counters("power-up once each lane has been reset");
+
+    power_on();
+    load_case("clean");
+    set_skew(0, 2, 0);
+    set_skew(1, 9, 11);
+    set_skew(2, 0, 30);
+    set_skew(3, 25, 4);
+    foreach (positions[i]) begin
+      lane = i % 4;
+      bring_up(4'hF, 500.0, "lock before the lane clock stops");
+      steady(1, "traffic before the lane clock stops");
+      wait_lane_position(lane, positions[i]);
+      allow_gap();
+      rclk_run[lane] = 1'b0;
+      #(100.0 + 300.0 * real'(i) / 11.0);
+      core_reset_cycles(64 + (64 * i) / 11);
+      check_after_core_reset($realtime, $sformatf("core reset with lane %0d's clock stopped", lane));
+      expect_quiet_counters($sformatf("core reset with lane %0d's clock stopped at word %0d", lane, positions[i]));
+      restart_lanes(4'b1 << lane, 34);
+      #300.0;
+      expect_quiet_counters($sformatf("lane %0d reset after its clock stopped at word %0d", lane, positions[i]));
     end
     bring_up(4'hF, 500.0, "lock after the stopped clocks");
     steady(2, "traffic after the stopped clocks");
@@ -3322,6 +3378,7 @@ module frlt_tb;
       "failed_heads": run_failed_heads();
       "hunt": run_hunt();
       "stopped_status": run_stopped_status();
+      "stopped_counters": run_stopped_counters();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

@@ -1296,13 +1296,13 @@ by its ``+test=`` plusarg.
    ==========  ===========================================================================
 
 The seven runs simulate 442 us together, which took 20 to 28 s of simulation
-in our bench checks, depending on the build machine's load. In the mask walk
-the trigger comes on the fourth word that has the matcher's value in the
-walked bit, so a mask bit that compares nothing fires early on any
-super-block whose words 1 to 4 don't all share that value.
+in our bench checks, depending on the build machine's load. With drops and the
+four runs described below, the twelve runs simulate 511 us in about 28 s. In
+the mask walk the trigger comes on the fourth word that has the matcher's
+value in the walked bit, so a mask bit that compares nothing fires early on
+any super-block whose words 1 to 4 don't all share that value.
 
-Release 1.2's bench, applied as a patch with the RTL change, adds the run
-``drops`` and changes one check. The drops set has 19 super-blocks. In six of
+The drops run checks release 1.2's drop count. The drops set has 19 super-blocks. In six of
 them the lanes carry different sequence numbers as valid codewords, so the
 vote makes the lanes that are behind discard their heads together in one
 cycle. Clean super-blocks lie between, so the bench reads ``CNT_DROPPED`` and
@@ -1316,7 +1316,8 @@ the first loss. The model gives every expected figure.
    ==========================================================  ===========  ===========
    0 and 1 lose different numbers, then 2 and 3 one more       +2           +3
    0, 1 and 2 lose different numbers, then 3 one more          +2           +4
-   All four lose different numbers                             +1           +4
+   All four, two voting lanes 128 apart and two failed lanes   +1           +2
+   tied to one of their numbers
    2 and 3 lose one number, then 0 and 1 another               +2           +2
    0 loses the remembered number and 2 a new one, then 1 and   +1           +2
    3 another (``ERRORS[4]`` stays clear)
@@ -1328,6 +1329,63 @@ On release 1.1's RTL the run stops at its first window with ``CNT_DROPPED
 rose by 2, expected 3``. The uncorrectable pass of the errors run, whose
 check expected one drop a pass in release 1.1, now expects the model's count
 of 2, because lanes 0 and 2 lose 0x88 and 0x08 in the same cycle.
+
+Four runs check failed records at the deskew, the invalid count of the hunt
+and lanes whose clock stops.
+
+.. table:: Runs for failed heads, the hunt and stopped lane clocks
+
+   ================  ===================================================================
+   Run               Checks
+   ================  ===================================================================
+   failed_heads      a failed lane block beside a mismatch, lane 0 12, 35 and 58
+                     characters late; a failed block held across lane resets; twelve
+                     failed blocks after a cut on a leading lane; one failed lane in
+                     steady traffic, delivered with ``cap_err``
+   hunt              eight invalid characters in every 64 words, none at the marker,
+                     under invalid limits of 9 to 16: block lock within 500 ns, and kept
+   stopped_status    ``STATUS`` at its reset value after a power-up with no lane clock
+                     running, and after core resets with locked lanes' clocks stopped
+   stopped_counters  ``ERRORS`` and the counters at 0 through that power-up and through
+                     core resets with one lane's clock stopped, the lane reset once its
+                     clock runs
+   ================  ===================================================================
+
+The failed_heads set carries, in super-block 0xD1, a lane 0 block with four
+invalid symbols and a lane 2 block with three byte errors at bytes 3 to 5 that
+lie within two bytes of a codeword whose byte 1 is 0xD9. Lane 2 then claims two
+corrections and votes 0xD9, so 0xD1 is dropped. Lane 2 keeps that head until
+its own writer overflows it, which the model does not follow, so 0xD2 may be
+dropped too, and every later super-block must arrive. In 0xD4 lane 3 fails
+alone, and the super-block must arrive with ``cap_err``. The scoreboard looks
+up each lane's columns of word 1 among the set's super-blocks and fails any
+super-block whose lanes name different ones, with or without ``cap_err``.
+Until then a flagged super-block that arrived during a disturbance passed
+unread, which hid a failed block read with the wrong super-block. A deskew
+whose failed heads neither vote nor are ever discarded sends 0xD2 with lane
+0's failed block of 0xD1 at lags of 12, 35 and 58 characters, the first
+super-block that the other lanes agree on after the lane resets with lane 0's
+failed block of three super-blocks earlier, and, after the cut on the leading
+lane, each super-block with lane 0's failed block of the next.
+
+In the hunt run each lane takes code lock on runs of seven valid words between
+the invalid characters. A hunt whose invalid count carries on across a marker
+sighting adds the characters before the sighting to the next window. With
+such a hunt, two or more lanes still had no block lock 500 ns after the enable
+at every limit from 9 to 16.
+
+The bench stops a lane clock by holding it low while the lane's line time goes
+on, so the lane comes back where the other lanes are. The two stopped runs
+start from random initial values, which their plusargs ask of the simulator;
+every other run starts from zeros. Core-side lock synchronizers that follow
+the lane's ``rclk`` side whatever the enable show random lock bits after that
+power-up (0x000A006E) and each stopped lane's old lock bits after a core reset.
+An elastic buffer that reads after a core reset before its write side has been
+reset reads the stale entries under the stopped write pointer. After the
+power-up ``ERRORS`` then read 0x1C with ``CNT_FAILED`` at 4 and
+``CNT_DROPPED`` at 13, and in 8 of the 12 rounds the lane reset cut a stale
+block and left 0x1C with one failed record and one drop.
+
 
 Two checks of the errors run watch the lock state machine through ``STATUS``.
 After lanes 0 and 2 in turn have lost lock to four missed markers, their
@@ -1410,24 +1468,33 @@ Mutants
 
 The mutant counts below come from the sign-off command's mutant check of each
 level, with its default draw, run on the RTL with the bench as described
-here. At ten matchers the top's run catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic (bars 26 and 14), with one set aside
-and one proved equivalent. The partition's own run, on the same bench,
-catches 30 of 30 and 20 of 20, with one more proved equivalent. The three
-mutants that survive at the top are the first three weaknesses below, and
-none of them can be told apart at the top's ports. The top's bench can't look
+here. At ten matchers the top's run catches 27 of 30 mutants over all
+modules and 19 of 20 in control logic (bars 26 and 14), with one set aside.
+The partition's own run, on the same bench, catches 29 of 30 and 20 of 20,
+with one proved equivalent. Four mutants survive at the top, and none of
+them can be told apart at the top's ports. The top's bench can't look
 further in, because the sign-off design check refuses any reference into the
 design, and the mutant check simulates a flattened netlist in which the
-partitions' ports no longer exist. The first two are caught by the partition
-bench at the partition's own ports (see `Partition testbench`_).
+partitions' ports no longer exist. Three are the first three weaknesses
+below, and the partition bench catches the first two at the partition's own
+ports (see `Partition testbench`_).
 
-On release 1.2's patched copy (``make test-eco``) the top's run catches the
-same 28 of 30 and 19 of 20, and the same three mutants survive. Two of the
-drawn mutants lie in the drop count (``dropped`` stuck at 0, and bit 5 of
-lane 2's lost number stuck at 0 in its comparison with ``last_seq``), and the
-drops run catches both. The second survived the drops set's first version,
-whose numbers did not tell bit 5 apart, and the set was moved to 0x60 to 0x72
-with a window in which two lanes lose the remembered number.
+The fourth, which also survives the partition's run, inverts a bit of the
+reset value of the write pointer's synchronizer in the elastic buffer's read
+side. That reset no longer shows anywhere. After a core reset the read side
+waits for the write side's reset to pass and end, and after a lane reset the
+write side's reset ends at least four ``rclk`` and two core cycles after the
+pin, while the read side leaves reset three core cycles after it. Either way
+the synchronizer has taken the true pointer twice before the first read. Only
+an ``rclk`` faster than about 1.5 GHz, against the 667 MHz of the full rate,
+would let a read see the reset value, so the mutant is equivalent at the
+rated clocks and no run can catch it.
+
+The drop count's mutants (``dropped`` stuck at 0, and bit 5 of lane 2's lost
+number stuck at 0 in its comparison with ``last_seq``) are caught by the drops
+run. The second survived the drops set's first version, whose numbers did not
+tell bit 5 apart, and the set was moved to 0x60 to 0x72 with a window in which
+two lanes lose the remembered number.
 
 Weaknesses
 ----------
@@ -1495,6 +1562,16 @@ Weaknesses
        failed in func at SS and FF with "rclk3 reaches every register
        inverted". The sign-off timing check reads the same constraints, but
        it was not run on that copy.
+   * - A lane whose ``rclk`` was stopped through a core reset sends nothing
+       until it has been reset itself. The write side of its elastic buffer
+       sees a core reset only through its ``rclk``, and the read side reads
+       nothing until it has seen the write side in reset.
+     - With the lane reset left out of the stopped_counters run's rounds, all
+       four lanes showed block lock in ``STATUS`` again and no super-block was
+       delivered from then on.
+     - The integration notes' rule that such a lane is reset for 32 cycles
+       once its clock runs, which the stopped runs follow. Nothing at the
+       top's ports tells a lane that missed it.
    * - Release 1.2: a sequence number lost again in a later cycle, after
        another number has been counted or delivered, is counted again, as in
        release 1.1. A cycle that counts several numbers remembers only

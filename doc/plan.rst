@@ -1525,23 +1525,16 @@ Weaknesses
        single waiting record.
    * - A read side of the elastic buffer that ignores the core reset is not
        seen at the top's ports, so the top's mutant check keeps it as a
-       survivor. It goes on reading entries until its pointer wraps to the
-       write side's zero, and it then stands where a cleared one would.
-     - With the read side's core reset removed in a copy of the RTL, the last
-       stale read came at most 21 core cycles into any core reset of the
-       resets run, against the reset's minimum of 64. The reads start about 3
-       core cycles after the write side's pointer returns to zero, which takes
-       up to three ``rclk`` cycles, and there are at most 15 of them. So only a
-       lane clock slower than about 13 ns (below about 2.7 Gb/s a lane) could
-       carry one past the end of a 64-cycle reset, and the top would then act
-       only on a stale word 0.
-     - The partition bench's core_reset run, in which ``dec_valid`` must be
-       low from the third edge of a core reset, catches the mutant at its
-       first reset (see `Partition testbench`_). At the top's ports the reads
-       show nowhere, since the top's flops are still in reset. The resets
-       run's clean restart after every core reset catches a write side that
-       misses the reset (1 to 3 failed records), and it would catch a stale
-       word 0 that reached the top.
+       survivor. Its pointer keeps its value through the reset, and once the
+       write side has been reset it reads the entries from there up to the
+       write side's zero, and then stands where a cleared one would.
+     - At most 15 stale entries, read just after the core reset ends. The
+       partition's decoder and the top ignore entries before the first word 0,
+       so only a stale word 0 among them would act. This is reasoned from the
+       RTL and was not measured on it.
+     - The partition bench's core_reset run catches the mutant at its first
+       reset (see `Partition testbench`_), and ``make test`` runs it. No run
+       of the top's bench produced a stale word 0.
    * - A lane clocked on the falling edge of its ``rclk`` is not seen.
      - The lane word is valid from 0.60 ns after a rising edge to 0.05 ns after
        the next one, so with a 50% duty cycle the falling edge at 0.75 ns takes

@@ -45,6 +45,9 @@ SRAM_PAIR_GAP = 2.16
 # M4 tracks of the platform
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+# M4 spacing to wide metal, which the router applies to the keep-out's
+# obstruction as well
+M4_WIDE_SPACING = 0.072
 # Rows between the partitions' tops and the north edge, for the north pins'
 # buffers and the core_clk trunk at the least
 NORTH_MIN = 20.0
@@ -86,6 +89,30 @@ def read_pin_phase(path, macro, pitch):
     if len(phases) != 1:
         sys.exit(f"{macro} M4 pins are not on one track phase: {sorted(phases)}")
     return phases.pop()
+
+
+def read_lowest_pin(path, macro):
+    """Lowest edge of the macro's M4 signal pins above its origin."""
+    lowest = None
+    inside = signal = m4 = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["MACRO", macro]:
+            inside = True
+        elif inside and words[:1] == ["PIN"]:
+            signal = m4 = False
+        elif inside and words[:2] == ["USE", "SIGNAL"]:
+            signal = True
+        elif inside and words[:1] == ["LAYER"]:
+            m4 = words[1] == "M4"
+        elif inside and signal and m4 and words[:1] == ["RECT"]:
+            bottom = min(float(words[2]), float(words[4]))
+            lowest = bottom if lowest is None else min(lowest, bottom)
+        elif inside and words[:1] == ["OBS"]:
+            break
+    if lowest is None:
+        sys.exit(f"{macro} has no M4 signal pin")
+    return lowest
 
 
 def read_synth_cells(stat_path):
@@ -209,7 +236,10 @@ def main():
     # macro grid, as the LEF's origin does. The SRAMs stand just high enough
     # above the keep-out for their M4 pins, 24 nm squares, to sit on M4 tracks:
     # at a row boundary they fall between two, where the router found no path
-    # to some of them.
+    # to some of them. The lowest pins must also keep M4's wide-metal spacing
+    # from the keep-out's obstruction: signoff-run-5's SRAMs stood 12 nm above
+    # it, which left their first read-data pins 60 nm from it and the router
+    # with four markers that it could not clear.
     back_gap = snap_up(2 * sram_width + SRAM_PAIR_GAP, MACRO_STEP) - 2 * sram_width
     west_pins = snap_up(keepout[0] + sram_width, MACRO_STEP)
     east_pins = math.floor((keepout[2] - sram_width) / MACRO_STEP + 1e-9) * MACRO_STEP
@@ -223,7 +253,8 @@ def main():
               east_pins]
     sram_x = [round(x, 3) for x in sram_x]
     pin_phase = read_pin_phase(args.sram_lef, "fakeregfile_128x64", M4_PITCH)
-    sram_y = round(keepout_top + (M4_OFFSET - keepout_top - pin_phase) % M4_PITCH, 3)
+    sram_floor = keepout_top + max(0.0, M4_WIDE_SPACING - read_lowest_pin(args.sram_lef, "fakeregfile_128x64"))
+    sram_y = round(sram_floor + (M4_OFFSET - sram_floor - pin_phase) % M4_PITCH, 3)
     sram_orient = ["MY", "R0", "MY", "R0"]
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])

@@ -315,4 +315,88 @@ fix_paths min -1 max $::eco_margin(min)
 report_worst "after Vt repair"
 utl::info FLW 985 "Vt repair: [dict get $::vt_swaps setup] cells faster for setup, [dict get $::vt_swaps hold] slower for hold"
 
+# Data slew
+# Sign-off holds every pin to Liberty's 320 ps at each corner. Repair met it
+# on the global-route estimate, but signoff-run-5's routed wires left two
+# nets over it (a write-data fanout of 88 registers at 355 ps at FF, and a
+# long transport wire behind an INVx1). The driver of each signal net whose
+# worst load slew is over 300 ps gets its faster twin, then the cells that
+# drive its inputs, one step a round, while hold keeps its margin.
+set slew_target 300.0
+
+proc load_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      if { $slew ne "" } {
+        set worst [expr { max($worst, $slew) }]
+      }
+    }
+  }
+  return $worst
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc slow_nets { target } {
+  set found {}
+  set ::worst_data_slew 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2 } {
+      continue
+    }
+    set slew [load_slew $net]
+    set ::worst_data_slew [expr { max($::worst_data_slew, $slew) }]
+    if { $slew > $target } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set slew_swaps 0
+set nets [slow_nets $slew_target]
+utl::info FLW 979 "data slew: [llength $nets] nets over $slew_target ps"
+for { set round 0 } { $round < 3 && [llength $nets] } { incr round } {
+  foreach net $nets {
+    set cells [list [net_driver $net]]
+    if { $round > 0 } {
+      foreach iterm [[lindex $cells 0] getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend cells [net_driver [$iterm getNet]]
+        }
+      }
+    }
+    foreach inst $cells {
+      if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set twin [vt_twin $inst 1]
+      if { $twin eq "NULL" } {
+        continue
+      }
+      set master [$inst getMaster]
+      set floor [expr { min([worst_slack min], $::eco_margin(min)) }]
+      $inst swapMaster $twin
+      if { [worst_slack min] < $floor } {
+        $inst swapMaster $master
+        continue
+      }
+      incr slew_swaps
+    }
+  }
+  set nets [slow_nets $slew_target]
+}
+utl::info FLW 980 [format "data slew: %d cells faster, %d nets still over %.0f ps, worst %.1f ps" \
+  $slew_swaps [llength $nets] $slew_target $::worst_data_slew]
+report_worst "after slew repair"
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -280,3 +280,23 @@ the cause and the fix of each.
      - not run
      - 5,840 and 3,034 after passes 0 and 1 (M1 and M2 spacing not falling); stopped in pass 2
      - 247 cells added, 99 removed
+   * - signoff-run-5, partition
+     - 48eb5f4 (RTL), 01cf80a (ECO stage), 12 threads
+     - frlt_lane, release 1.2
+     - routed, then the new ECO stage (4 Vt swaps) and views; SIGNOFF PASS with 28 checks
+     - sign-off: -28.3 before the ECO stage, +15.2 after (func SS)
+     - -39.5 before, 0 after
+     - sign-off: +13.7
+     - 0
+     - 0
+     - 1,802.7
+   * - signoff-run-5, top
+     - d3182ae, 12 threads
+     - frlt_top, release 1.2
+     - detailed routing left 4 markers (SRAM pins beside the keep-out); route repair stopped; fill, final, ECO stage and views from the router's database; sign-off 27 of 30
+     - sign-off: +43.0 (func SS)
+     - 0
+     - sign-off: +5.45 (FF)
+     - 0
+     - 9,494, 846, 413, 13, then 4 from pass 4 to 64
+     - 5,156.4

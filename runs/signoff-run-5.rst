@@ -121,3 +121,42 @@ make started a new top from the floorplan, because the stage keys had followed
 the floorplan fix, and was stopped in detailed routing. The copy's final
 database, GDS, netlist and views, which the sign-off below read, date from
 before it.
+
+Sign-off and own checks
+=======================
+
+The copy's sign-off steps ran at commit 150627e (runs/frlt_top_signoff_run5.txt).
+The partition's sign-off step passed with 28 checks, and its own checks (clock
+trees, Gray pointers, scan shift, SLVT share) passed. The top passed 27 of its
+30 checks, with +43.0 ps of setup (func, SS), +5.45 ps of hold (FF), 1.86% of
+IR drop and 74.3 mW, and failed routing and electrical as above and record,
+whose figures moved from release 1.1's (setup +43.0 ps against +9.5 ps,
+21,920 synthesized cells against 21,241). Its own checks passed flat timing
+(+10.1 ps setup at SS, +5.5 ps hold at FF), pin skew, trigger latency (7
+register stages counted in the database, 6,847.0 ps at SS), scan shift (20
+chains), SLVT share (15.3%), the floorplan (53 of 53) and the channels.
+
+The clock-tree check, which now holds every corner and mode, failed one row::
+
+    SS     shift  test_clk   11276    711.5    799.7    752.1    88.2  19155     66.8  FAIL slew 66.8 > 60 at u_core_mux/_4_/B (2 pins over)
+
+The test clock's own leg to the core clock mux carries 66.8 ps at SS, against
+52.2 ps at TT, which the check held alone before. The ECO stage's clock-slew
+pass times only the functional clocks, so it never saw this net. The fix is
+the same pass in the stage's shift session. It was not written in this run.
+
+=====================  ==================  ==================
+Top                    release 1.1         release 1.2
+=====================  ==================  ==================
+Die                    36,913 um2          36,543 um2
+Setup (sign-off)       +9.46 ps            +43.0 ps
+Hold (sign-off)        +5.01 ps            +5.45 ps
+Routing markers        0                   4
+Pins over 320 ps slew  0                   27 at SS, 35 at FF
+Tree slew, SS (worst)  57.5 ps             66.8 ps
+Trigger latency, SS    6,817.4 ps          6,847.0 ps
+=====================  ==================  ==================
+
+Not checked in this run: the release runs (``--release``), since the top is
+not signed off, and the top's hand-off views were written but not compared
+with release 1.1's.

@@ -29,7 +29,9 @@ levels again from an empty build folder on 12 threads (runs/signoff-run-5.rst):
 * The top passed 27 of its 30 sign-off checks, with +43.0 ps of setup (func, SS) and +5.45 ps of hold (FF). It fails
   `routing` (four M4 spacing markers between each SRAM's first read-data pin and the PLL keep-out, from the floorplan's
   SRAM height), `electrical` (two nets over Liberty's 320 ps of slew, at up to 355 ps) and `record` (figures moved
-  from release 1.1's). The floorplan script now keeps the spacing (commit d3c45f8) and the ECO stage has a data-slew
+  from release 1.1's). The top's own checks pass but for the clock tree, which now judges every corner and mode
+  and finds the test clock's leg to the core clock mux at 66.8 ps of slew at SS in shift (limit 60 ps). The
+  floorplan script now keeps the spacing (commit d3c45f8) and the ECO stage has a data-slew
   pass (commit 150627e), but neither has been laid out yet: a new top with the floorplan fix had reached detailed
   routing when the session ended. The three items stand in `signoff/pending`. No tag v1.2 was made.
 

@@ -114,9 +114,18 @@ Its first sign-off run also failed ``electrical``: 27 pins over Liberty's
 bit of the register file that a BUFx10 drives to 88 registers (355 ps at FF),
 the other a transport wire of lane 3's buffer writer behind an INVx1
 (343 ps at SS). The ECO stage now has a data-slew pass that gives such drivers
-faster twins (commit 150627e), but its first trial was stopped before its scan
-of the nets had finished, to leave time for the sign-off below, so it has not
-been run to completion. A first try to rerun the ECO stage in the copy with
+faster twins (commit 150627e). A trial of the stage on the copy's routed
+database, after the sign-off below, fixed the transport wire but not the
+fanout, since the BUFx10 is already LVT and its input stage gains little::
+
+    [INFO FLW-0979] data slew: 2 nets over 300.0 ps
+    [INFO FLW-0980] data slew: 4 cells faster, 1 nets still over 300 ps, worst 353.1 ps
+    [INFO FLW-0984] after slew repair: worst setup slack 13.8 ps at slow
+    [INFO FLW-0984] after slew repair: worst hold slack 5.5 ps at fast
+
+That net needs a stronger driver or a split load before routing, which
+repair_design at global route gives with a slew margin. The trial's database
+was not signed off. A first try to rerun the ECO stage in the copy with
 make started a new top from the floorplan, because the stage keys had followed
 the floorplan fix, and was stopped in detailed routing. The copy's final
 database, GDS, netlist and views, which the sign-off below read, date from

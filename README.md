@@ -31,9 +31,10 @@ levels again from an empty build folder on 12 threads (runs/signoff-run-5.rst):
   SRAM height), `electrical` (two nets over Liberty's 320 ps of slew, at up to 355 ps) and `record` (figures moved
   from release 1.1's). The top's own checks pass but for the clock tree, which now judges every corner and mode
   and finds the test clock's leg to the core clock mux at 66.8 ps of slew at SS in shift (limit 60 ps). The
-  floorplan script now keeps the spacing (commit d3c45f8) and the ECO stage has a data-slew
-  pass (commit 150627e), but neither has been laid out yet: a new top with the floorplan fix had reached detailed
-  routing when the session ended. The three items stand in `signoff/pending`. No tag v1.2 was made.
+  floorplan script now keeps the spacing (commit d3c45f8), but that has not been laid out yet: a new top with it had
+  reached detailed routing when the session ended. The ECO stage has a data-slew pass (commit 150627e), which in a
+  trial on this top fixed one of the two nets; the other, a fanout of 88 registers, needs a stronger driver before
+  routing. The four items stand in `signoff/pending`. No tag v1.2 was made.
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed
 routing did not converge. Its scripts and patches (`flow/eco/`, `eco/drop_count/`, `signoff/frlt_top_eco*.toml`) stay in
@@ -148,7 +149,8 @@ The ECO stage on the routed top gives Vt twins, which move no wire, to the drive
 cells of core_clk's early and late tails until its registers spread over at most 84 ps at SS, and to the clock cells of
 port registers more than 38 ps from the mean arrival, and then mends the last setup and hold misses the same way
 (`flow/top/eco.tcl`). Its last pass gives faster twins to the drivers of signal nets whose load slew is over 300 ps;
-it was written after signoff-run-5 and has not yet run to completion. A second pass in shift mode mends shift hold by slowing cells of the AHB slave, whose registers
+in a trial on signoff-run-5's routed top it fixed one of the two nets over the limit, and the other, a fanout of 88
+registers, still needs a stronger driver before routing. A second pass in shift mode mends shift hold by slowing cells of the AHB slave, whose registers
 run at hclk in function (`flow/top/eco_shift.tcl`).
 
 `make signoff` rebuilds both levels from a clean checkout, runs `signoff run` on each level into `build/signoff/`, runs

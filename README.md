@@ -79,8 +79,8 @@ steps and own checks, except where a row names another run.
 | `make test` (CI) on a clean checkout with an empty HOME | passes | passed in 24 min 50 s on 3 cores of a busy machine | d3182ae | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
-the SRAMs' 5 mW each in the power (74.2 mW) and the drop. At ten matchers the partition holds 14,830 placed cells and
-the top 34,439 of its own at the final stage, so the placed total is about 93,800 against the 111,000 that the
+the SRAMs' 5 mW each in the power (74.3 mW in signoff-run-5) and the drop. In release 1.1 (signoff-run-3) the partition held
+14,830 placed cells and the top 34,439 of its own at the final stage, so the placed total is about 93,800 against the 111,000 that the
 requirements estimate (see the specification, section Size and matcher count). No logic was added to reach a size.
 
 ## Weaknesses

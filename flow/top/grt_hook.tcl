@@ -15,7 +15,9 @@ proc full_global_route { report } {
   estimate_parasitics -global_routing
 }
 
-repair_design_helper
+# Design repair holds a 35% slew margin, as after placement: routed slew
+# read about 1.3 times this estimate on the worst nets of signoff-run-5.
+repair_design -slew_margin 35 -cap_margin 20 -verbose
 detailed_placement
 full_global_route congestion_post_repair_design.rpt
 
@@ -25,3 +27,22 @@ check_placement -verbose
 full_global_route congestion_post_repair_timing.rpt
 
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Worst estimated data slew after the last route, for the log
+set worst_slew 0.0
+set worst_pin ""
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      if { $slew ne "" && $slew > $worst_slew } {
+        set worst_slew $slew
+        set worst_pin [$iterm getName /]
+      }
+    }
+  }
+}
+utl::info FLW 964 [format "worst estimated data slew after global routing: %.1f ps at %s" $worst_slew $worst_pin]

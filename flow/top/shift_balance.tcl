@@ -85,6 +85,32 @@ foreach inst $old_buffers {
   odb::dbNet_destroy $net
 }
 utl::info FLW 973 "test_clk: removed [llength $old_buffers] repair buffers"
+
+# Test gates beside their output gates
+# The tree builder moves a mux's output gate toward the registers (the core
+# mux's by 51 um on one build) and leaves its test gate at the pin, so that
+# on signoff-run-5 the wire between them carried 66.8 ps of slew at SS in
+# shift. Each test gate moves onto its output gate, before the test tree is
+# laid out to it; detailed placement makes the move legal.
+dict for {mux iterm} $mux_pins {
+  set gate [$iterm getInst]
+  set sinks {}
+  foreach sink [[[$gate getFirstOutput] getNet] getITerms] {
+    if { [$sink isInputSignal] } {
+      lappend sinks $sink
+    }
+  }
+  if { [llength $sinks] != 1 || ![string match "$mux/*" [[[lindex $sinks 0] getInst] getName]] } {
+    utl::error FLW 965 "[$gate getName] should feed one gate of $mux"
+  }
+  set output_gate [[lindex $sinks 0] getInst]
+  lassign [center $gate] from_x from_y
+  lassign [$output_gate getLocation] x y
+  $gate setLocation $x $y
+  lassign [center $gate] to_x to_y
+  utl::info FLW 966 [format "%s: test gate moved %.1f um to its output gate %s" $mux \
+    [ord::dbu_to_microns [expr { abs($to_x - $from_x) + abs($to_y - $from_y) }]] [$output_gate getName]]
+}
 estimate_parasitics -placement
 
 # Tree layout

@@ -399,4 +399,64 @@ utl::info FLW 980 [format "data slew: %d cells faster, %d nets still over %.0f p
   $slew_swaps [llength $nets] $slew_target $::worst_data_slew]
 report_worst "after slew repair"
 
+# Scan-in paths into the partitions
+# The top's scan-in ports reach the partitions' scan_in pins over long
+# buffered wires, and inside each partition the path runs through its hold
+# buffers to a scan flop's SI. Functional timing times it too, since SI has
+# its setup arc whatever scan_en holds. The partition's view read it with
+# slack to spare (sign-off passed, worst setup +6.9 ps elsewhere), but flat
+# timing of signoff-run-6 read -19.2 ps at SS from scan_in[13] into
+# u_lane3: the last top buffer drives the partition pin with 115.7 ps of
+# slew, and the first hold buffer inside then takes 106.5 ps. So every buffer
+# on these paths at the top gets its fastest twin, one at a time, kept only
+# while hold keeps its margin. In flat timing of that run the same swaps (52
+# cells) gave +22.8 ps at SS and kept 39.0 ps of hold at FF through these pins.
+proc fastest_twin { inst } {
+  set twin NULL
+  set next [vt_twin $inst 1]
+  while { $next ne "NULL" } {
+    set twin $next
+    set master [$inst getMaster]
+    $inst swapMaster $next
+    set next [vt_twin $inst 1]
+    $inst swapMaster $master
+  }
+  return $twin
+}
+
+set scan_swaps 0
+set scan_kept 0
+foreach lane [$block getInsts] {
+  if { ![[$lane getMaster] isBlock] || [[$lane getMaster] getName] ne "frlt_lane" } {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    if { ![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { $net ne "NULL" } {
+      set driver [net_driver $net]
+      if { $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+        break
+      }
+      set twin [fastest_twin $driver]
+      if { $twin ne "NULL" } {
+        set master [$driver getMaster]
+        set floor [expr { min([worst_slack min], $::eco_margin(min)) }]
+        $driver swapMaster $twin
+        if { [worst_slack min] < $floor } {
+          $driver swapMaster $master
+          incr scan_kept
+        } else {
+          incr scan_swaps
+        }
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 948 "scan-in paths into the partitions: $scan_swaps buffers fastest, $scan_kept kept for hold"
+report_worst "after scan-in repair"
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -300,3 +300,23 @@ the cause and the fix of each.
      - 0
      - 9,494, 846, 413, 13, then 4 from pass 4 to 64
      - 5,156.4
+   * - signoff-run-6, top
+     - 7f7339c to placement and routing, ECO stage and second sign-off at 6172b83, 14 threads, on signoff-run-5's partition
+     - frlt_top, release 1.2
+     - from placement to views; make signoff 15 of 16 steps (the top's clock tree fails); SIGNOFF PASS with 30 checks; release runs
+     - sign-off: +6.9 (func SS)
+     - 0
+     - sign-off: +5.04 (FF)
+     - 0
+     - 9,060, 1,018, 370, 2, 0 after passes 0 to 4
+     - 5,183.5
+   * - eco-clock trial
+     - 6172b83 (flow/top/eco_clock.tcl), 8 threads, on a copy of signoff-run-6's routed top
+     - frlt_top
+     - 3 clock nets split, touched nets routed again; the router took every net, stopped in pass 1
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 2,758 after pass 0 (42 min)
+     - 3 cells added

@@ -10,31 +10,33 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 ![The routed top](runs/frlt_top_layout.png)
 
-*Release 1.2's top as routed in signoff-run-5 (330.9 x 110.4 um): the four partitions on the south edge, the PLL
+*Release 1.2's top as routed in signoff-run-6 (330.9 x 110.4 um): the four partitions on the south edge, the PLL
 keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them. Power
-straps are hidden. Final database after the ECO stage, commit d3182ae (the run's RTL, constraints and flow; the route
-stage's repair step was left out, see the record).*
+straps are hidden. Final database after the ECO stage, commit 6172b83.*
 
-**Status.** Release 1.2 is **not signed off**; release 1.1 (tag v1.1, at commit 7321151) stays the last signed-off
-design, as recorded in runs/signoff-run-3.rst and runs/signoff-run-4.rst. Release 1.2 is release 1.1's RTL with the drop
-count that counts every distinct lost sequence number, and with four repairs: a failed lane block is read only with
-its own super-block (or dropped), the marker hunt restarts its invalid count at a sighting, a disabled lane shows no
-lock, and after a core reset the elastic buffer reads nothing until its write side has been reset. The top's
-functional SDC bounds the core reset's path into the AHB slave to 400 ps, the clock-tree check judges every corner and
-mode, and the latency check counts the trigger's register stages in the top's database. signoff-run-5 laid out both
-levels again from an empty build folder on 12 threads (runs/signoff-run-5.rst):
+**Status.** Release 1.2 is **signed off** by the sign-off command at both levels, with one own check open: the top's
+clock-tree slew. Release 1.2 is release 1.1's RTL with the drop count that counts every distinct lost sequence number,
+and with four repairs: a failed lane block is read only with its own super-block (or dropped), the marker hunt
+restarts its invalid count at a sighting, a disabled lane shows no lock, and after a core reset the elastic buffer
+reads nothing until its write side has been reset. The top's functional SDC bounds the core reset's path into the AHB
+slave to 400 ps, the clock-tree check judges every corner and mode, and the latency check counts the trigger's
+register stages in the top's database. signoff-run-5 laid out both levels from an empty build folder
+(runs/signoff-run-5.rst), and signoff-run-6 laid out the top again from placement on the same partition
+(runs/signoff-run-6.rst):
 
-* The partition needed a new ECO stage on its routed database (4 Vt swaps for a -28.3 ps setup miss) and then passed:
-  SIGNOFF PASS with 28 checks in the sign-off step, and its own checks.
-* The top passed 27 of its 30 sign-off checks, with +43.0 ps of setup (func, SS) and +5.45 ps of hold (FF). It fails
-  `routing` (four M4 spacing markers between each SRAM's first read-data pin and the PLL keep-out, from the floorplan's
-  SRAM height), `electrical` (two nets over Liberty's 320 ps of slew, at up to 355 ps) and `record` (figures moved
-  from release 1.1's). The top's own checks pass but for the clock tree, which now judges every corner and mode
-  and finds the test clock's leg to the core clock mux at 66.8 ps of slew at SS in shift (limit 60 ps). The
-  floorplan script now keeps the spacing (commit d3c45f8), but that has not been laid out yet: a new top with it had
-  reached detailed routing when the session ended. The ECO stage has a data-slew pass (commit 150627e), which in a
-  trial on this top fixed one of the two nets; the other, a fanout of 88 registers, needs a stronger driver before
-  routing. The four items stand in `signoff/pending`. No tag v1.2 was made.
+* Partition (signoff-run-5's): SIGNOFF PASS with 28 checks in the sign-off step and in its release run, and its own
+  checks pass.
+* Top (signoff-run-6's): SIGNOFF PASS with 30 checks, record included, and in its release run, with +6.9 ps of setup
+  (func, SS) and +5.04 ps of hold (FF). The floorplan's SRAM spacing, a 35% slew margin in design repair and the test
+  gates of the clock muxes beside their output gates cleared the routing markers, the slew misses and the test clock's
+  leg of signoff-run-5.
+* `make signoff` passed 15 of its 16 steps. The top's clock-tree check fails: two nets at the fourth level of core_clk's
+  tree read 61.5 ps at SS, 60.1 ps at TT and 62.3 ps at FF at a leaf buffer's input, against 60 ps. Three attempts
+  (the tree stage's upsizing, the ECO stage's fastest twins, and a second driver on the routed database, whose
+  routing took every net again) have missed it; the split belongs in the tree stage, which needs a new top run from
+  there. The row stands in `signoff/pending`.
+* No tag v1.2 was made, since `make signoff` does not pass every step. Release 1.1 (tag v1.1, at commit 7321151) stays
+  the last release whose `make signoff` passed every step (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed
 routing did not converge. Its scripts and patches (`flow/eco/`, `eco/drop_count/`, `signoff/frlt_top_eco*.toml`) stay in
@@ -43,43 +45,44 @@ to release 1.1's RTL. Release 1.2 carries the change in its source instead.
 
 ## Targets and measured results
 
-Figures are from signoff-run-5 (release 1.2, commit d3182ae for the layout, sign-off at commit 150627e), its sign-off
-steps and own checks, except where a row names another run.
+Figures are from signoff-run-6 (release 1.2's top, commit 7f7339c for the layout, ECO stage and sign-off at commit
+6172b83) and, for the partition, from signoff-run-5 (commit 48eb5f4, ECO stage 01cf80a), whose partition signoff-run-6
+reuses, except where a row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-5 | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; routing, electrical and record fail (pending) | signoff-run-5 | open |
-| Release runs (`--release`) | SIGNOFF PASS at each level | not run for release 1.2 (the top is not signed off); release 1.1: SIGNOFF PASS at both levels | 7321151 on signoff-run-3 | open |
-| `make signoff` from an empty folder in one go | every step passes | not reached: the partition needed its new ECO stage, and the top's route stage was finished by hand (see the record) | signoff-run-5 | open |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-5 (reused by signoff-run-6) | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record included) | signoff-run-6 | met |
+| Release runs (`--release`) | SIGNOFF PASS at each level | partition SIGNOFF PASS, 28 checks (7f7339c); top SIGNOFF PASS, 30 checks (6172b83) | signoff-run-6 | met |
+| `make signoff` from an empty folder in one go | every step passes | 15 of 16 steps pass; the top's clock-tree check fails (pending). signoff-run-6 reran the top from placement on the partition that the build folder kept, so it was not from an empty folder | signoff-run-6 | open |
 | Partition outline | at most 3,320 um2 | 3,235.8 um2 | signoff-run-5 | met |
-| Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,543 um2 (330.91 x 110.43 um), core 35,594 um2; goals pass | signoff-run-5 | met |
+| Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,543 um2 (330.91 x 110.43 um), core 35,594 um2; goals pass | signoff-run-6 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +15.2 ps, +13.7 ps | signoff-run-5 | met |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +43.0 ps (func, SS), +5.45 ps (FF) | signoff-run-5 | met |
-| Top routing (sign-off) | no marker | 4 M4 spacing markers at the SRAMs' rdata_out[0] pins | signoff-run-5 | open |
-| Slew, capacitance, fanout (sign-off) | Liberty's limits | top: 27 pins over 320 ps at SS, 35 at FF (worst 355 ps); partition: met | signoff-run-5 | open |
-| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +10.1 ps (SS), hold +5.5 ps (FF, func and shift) | signoff-run-5 | met |
-| Partition pin skew in shift (own script) | the 110 ps that the partition states | 92.9 ps at SS (u_lane2), 62.9 ps at FF | signoff-run-5 | met |
-| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 519.6 ps, 88.2 ps at SS | signoff-run-5 | met |
-| hclk skew, top (own script) | 80 ps | 2.5 ps at SS (2.3 ps at TT and FF), 88 registers | signoff-run-5 | met |
-| Clock-tree slew, top (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 66.8 ps at SS in shift at u_core_mux's test clock input (2 pins over); func 54.5 ps at SS, shift 52.2 ps at TT and 53.5 ps at FF | signoff-run-5 | open |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +6.9 ps (func, SS), +5.04 ps (FF) | signoff-run-6 | met |
+| Top routing (sign-off) | no marker | 0 markers, 0 opens, 0 shorts | signoff-run-6 | met |
+| Slew, capacitance, fanout (sign-off) | Liberty's limits | top: worst slew 256.2 ps at SS, 212.8 ps at FF (limit 320 ps), capacitance met, no fanout limit in Liberty or the SDC; partition: met | signoff-run-6, signoff-run-5 | met |
+| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +6.9 ps (SS), hold +5.0 ps (FF, func and shift) | signoff-run-6 | met |
+| Partition pin skew in shift (own script) | the 110 ps that the partition states | 76.6 ps at SS (u_lane1), 61.0 ps at FF | signoff-run-6 | met |
+| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 520.8 ps, 88.3 ps at SS | signoff-run-6 | met |
+| hclk skew, top (own script) | 80 ps | 2.6 ps at SS and TT, 2.7 ps at FF, 88 registers | signoff-run-6 | met |
+| Clock-tree slew, top (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 61.5 ps at SS, 60.1 ps at TT, 62.3 ps at FF, in both modes, at clkbuf_leaf_119_clk_regs/A (two fourth-level core_clk nets; 4, 1 and 3 pins over); the test clock's legs to the muxes are within the limit | signoff-run-6 | open |
 | Clock-tree slew, partition (own script, same scope) | 60 ps | 42.7 ps (SS, core_clk's and test_clk's trees; rclk's 40.6 ps) | signoff-run-5 | met |
 | rclk insertion, skew in the partition | 350 ps, 80 ps | 181.7 ps, 19.0 ps (SS) | signoff-run-5 | met |
-| Trigger latency (register stages from the SRAM read counted in the top's database, plus routed output path) | 8 core cycles, 7,111 ps | 7 stages + 624.7 ps = 6,847.0 ps (SS); 6,588.6 ps (FF) | signoff-run-5 | met |
-| Static IR drop, top | 2.5% | 1.86% (estimate, SRAMs at 5 mW each) | signoff-run-5 | met |
+| Trigger latency (register stages from the SRAM read counted in the top's database, plus routed output path) | 8 core cycles, 7,111 ps | 7 stages + 629.3 ps = 6,851.6 ps (SS); 6,597.8 ps (FF) | signoff-run-6 | met |
+| Static IR drop, top | 2.5% | 2.07% (estimate, SRAMs at 5 mW each) | signoff-run-6 | met |
 | Static IR drop, partition | 0.5% | 0.39% | signoff-run-5 | met |
 | Gray pointer bits | 500 ps, 100 ps spread | PASS at SS and FF (table in the hand-off) | signoff-run-5 | met |
-| SLVT share | at most 25% a level | 16.3% partition; top 15.3% | signoff-run-5 | met |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top (2,222 cycles) | signoff-run-5 | met |
-| Floorplan and channels, top (own scripts) | every item | floorplan 53 of 53, channels pass | signoff-run-5 | met |
-| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff-run-5 and `make test` at d3182ae | met |
+| SLVT share | at most 25% a level | 16.3% partition (signoff-run-5); top 15.3% | signoff-run-6 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top (2,222 cycles) | signoff-run-6 | met |
+| Floorplan and channels, top (own scripts) | every item | floorplan 53 of 53, channels pass | signoff-run-6 | met |
+| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff-run-6 and `make test` at d3182ae | met |
 | The top's surviving mutants | a test that catches each, where one can | 4: the rs_search cut tag and the read side without the core reset, both caught by the partition bench; the inverted rclk mux, stopped by flat timing on a netlist copy (signoff-run-3); the write pointer synchronizer's reset value, equivalent at the rated clocks | `make test` at d3182ae | met, outside the sign-off count |
 | New runs for the repairs | each fails on the earlier RTL and passes on release 1.2's | failed_heads, hunt, stopped_status and stopped_counters fail on commit 46e598b's RTL and pass on release 1.2's; bench 21 of 21 | bench runs of both RTLs | met |
-| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-5 bench | met |
-| `make test` (CI) on a clean checkout with an empty HOME | passes | passed in 24 min 50 s on 3 cores of a busy machine | d3182ae | met |
+| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-6 bench | met |
+| `make test` (CI) on a clean checkout with an empty HOME | passes | passed in 24 min 50 s on 3 cores of a busy machine (d3182ae); CI's own run of 3f54870 passed in 1,050 s | d3182ae, 3f54870 | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
-the SRAMs' 5 mW each in the power (74.3 mW in signoff-run-5) and the drop. In release 1.1 (signoff-run-3) the partition held
+the SRAMs' 5 mW each in the power (74.1 mW in signoff-run-6) and the drop. In release 1.1 (signoff-run-3) the partition held
 14,830 placed cells and the top 34,439 of its own at the final stage, so the placed total is about 93,800 against the 111,000 that the
 requirements estimate (see the specification, section Size and matcher count). No logic was added to reach a size.
 
@@ -118,8 +121,14 @@ mutant results):
 * The stock ASAP7 ICG Liberty disables the clock gate's rising arc when `scan_en` holds SE high, so an STA that reads the
   kit's file leaves every register behind a gate untimed in shift. The project's own scripts read a run-time copy
   without that condition, and the hand-off says which line to drop.
-* The top's slow and fast views time the SRAM at typical, and the top's hold margin at FF is thin (+5.45 ps on
-  signoff-run-5, the ECO stage's 5 ps margin).
+* The top's slow and fast views time the SRAM at typical, and the top's margins are thin: +5.04 ps of hold at FF
+  (the ECO stage's 5 ps margin) and +6.9 ps of setup at SS on signoff-run-6, from the core reset synchronizer to a
+  register-file word clock gate's enable.
+* Sign-off times the partitions by their views, which read the top's scan-in paths into them with slack to spare
+  where flat timing read -19.2 ps on signoff-run-6 before the ECO stage's scan-in pass. Flat timing is the check
+  that sees such paths; the difference between the two was not traced further.
+* The tree stage judges clock slew on the placement estimate, which reads low, so the top's clock-tree check can fail
+  after routing (signoff-run-6: two nets at 60.1 to 62.3 ps).
 
 ## Building and testing
 
@@ -142,22 +151,23 @@ Every stage is redone when the content of its inputs changes, whatever the file 
 the committed files into `build/`. The thread count is `NUM_CORES` (6 by default); results repeat exactly only at a
 fixed count, and signoff-run-1 to signoff-run-3 ran every stage on 14. After global placement the top splits every clock gate whose
 registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`). Its clock-tree stage puts a repeater
-halfway to every clock cell more than 48 um from its driver, builds the test clock's own tree to the six clock muxes and
+halfway to every clock cell more than 48 um from its driver, builds the test clock's own tree to the six clock muxes, each mux's test gate moved onto its output gate, and
 balances it in shift (`flow/top/cts_hook.tcl`, `flow/top/shift_balance.tcl`). Its global routing takes less of M2 to M4
 than the platform's default (`flow/top/fastroute.tcl`) and routes in full after each repair (`flow/top/grt_hook.tcl`).
 The ECO stage on the routed top gives Vt twins, which move no wire, to the drivers of slow clock nets, to the clock
 cells of core_clk's early and late tails until its registers spread over at most 84 ps at SS, and to the clock cells of
 port registers more than 38 ps from the mean arrival, and then mends the last setup and hold misses the same way
-(`flow/top/eco.tcl`). Its last pass gives faster twins to the drivers of signal nets whose load slew is over 300 ps;
-in a trial on signoff-run-5's routed top it fixed one of the two nets over the limit, and the other, a fanout of 88
-registers, still needs a stronger driver before routing. A second pass in shift mode mends shift hold by slowing cells of the AHB slave, whose registers
+(`flow/top/eco.tcl`). It then gives faster twins to the drivers of signal nets whose load slew is over 300 ps (none
+on signoff-run-6), and the fastest twin to every top buffer on the scan-in paths into the partitions, while hold keeps
+its margin. Design repair after placement and at global route holds a 35% slew margin, since the routed slew of the
+worst nets read about 1.3 times the global-route estimate. A second pass in shift mode mends shift hold by slowing cells of the AHB slave, whose registers
 run at hclk in function (`flow/top/eco_shift.tcl`).
 
 `make signoff` rebuilds both levels from a clean checkout, runs `signoff run` on each level into `build/signoff/`, runs
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into
 `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the SDC of both modes written from
 the final database and read back in a fresh OpenSTA session, the Gray pointer and trigger latency reports, and a
-MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 2 hours to its views (1 h 37 min of it in detailed routing), and the sign-off steps, checks and hand-off about 35 minutes in series; signoff-run-3 took 2 h 59 min in all. `make -k signoff` runs every step and ends by naming each step that
+MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 1 h 45 min to its views (1 h 15 min of it in detailed routing on signoff-run-6), and the sign-off steps, checks and hand-off about 40 minutes in series; signoff-run-3 took 2 h 59 min in all. `make -k signoff` runs every step and ends by naming each step that
 did not pass. Only SIGNOFF PASS counts as passed. Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a
 flow target builds for real; only `make -n signoff` is guarded.
 

@@ -26,6 +26,44 @@ detailed_placement
 check_placement -verbose
 full_global_route congestion_post_repair_timing.rpt
 
+# Clock nets over the slew limit
+# The tree stage judges clock slew on the placement estimate, which read 0.48
+# to 1.3 times the routed slew of signoff-run-6's clock nets over 40 ps. This
+# stage's estimate read 0.82 to 1.03 times it (median 0.94), and that run's two
+# nets over 60 ps after routing (62.3 and 61.0 ps in sign-off's extraction)
+# read 66.4 and 59.4 ps here. So every buffer-driven clock net over 56 ps here
+# gets a second driver (flow/top/clock_split.tcl) before detailed routing. Only
+# the new cells move, and the whole design is routed globally again.
+source $::env(TOP_FLOW)/clock_split.tcl
+# A second driver loads the net that feeds the first, which can then go over
+# in turn (in a trial, a repeater net from 43.1 to 63.2 ps), so the split
+# repeats, up to four rounds, each followed by a full global route.
+for { set round 1 } { $round <= 4 } { incr round } {
+  set slow_clock_nets [::clock_split::slow_nets 56.0]
+  utl::info FLW 952 "clock slew, round $round: [llength $slow_clock_nets] clock nets over 56 ps after global routing"
+  if { ![llength $slow_clock_nets] } {
+    break
+  }
+  lassign [::clock_split::split $slow_clock_nets] split_insts split_nets
+  global_connect
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $split_insts } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  full_global_route congestion_post_clock_split_$round.rpt
+}
+lassign [::clock_split::worst] worst_clock_slew worst_clock_net
+utl::info FLW 953 [format "worst estimated clock slew after global routing: %.1f ps on %s" \
+  $worst_clock_slew $worst_clock_net]
+
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # Worst estimated data slew after the last route, for the log

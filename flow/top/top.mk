@@ -59,7 +59,8 @@ TOP_GLOBAL_PLACE_INPUTS := flow/top/place_hook.tcl flow/top/scan_stitch.tcl flow
 TOP_PLACE_INPUTS := flow/top/resize_hook.tcl
 TOP_CTS_INPUTS := flow/top/backend.mk flow/top/cts_sram_detach.tcl flow/top/cts_sram_attach.tcl flow/top/cts_hook.tcl \
 	flow/top/shift_balance.tcl constraints/frlt_top.shift.sdc
-TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl flow/top/grt_hook.tcl
+TOP_ROUTE_INPUTS := flow/top/route_hook.tcl flow/top/route_repair.tcl flow/top/fastroute.tcl flow/top/grt_hook.tcl \
+	flow/top/clock_split.tcl
 TOP_ECO_INPUTS := flow/top/eco.tcl flow/top/eco_vt.tcl flow/top/eco_shift.tcl constraints/frlt_top.shift.sdc
 TOP_VIEW_INPUTS := flow/top/views.tcl constraints/frlt_top.views.sdc $(LANE_LIB_TYPICAL)
 

@@ -134,10 +134,28 @@ Three attempts have missed the limit on these nets:
    and M2 spacing), and 30% of its second pass 15 minutes later, when it was
    stopped.
 
-The split belongs in the tree stage, before routing, where it costs no route
-of its own. That needs the top laid out again from the tree stage (about
-2.5 hours here), which this run did not do. The row stays in
-``signoff/pending``.
+The split belongs ahead of detailed routing, where it costs no route of its
+own. The tree stage's placement estimate is a poor guide: on this run it read
+0.48 to 1.3 times the routed slew of the clock nets over 40 ps, while the
+global-route estimate read 0.82 to 1.03 times it (median 0.94), and the two
+nets over 60 ps read 66.4 and 59.4 ps there. So the global-route stage now
+gives every buffer-driven clock net over 56 ps a second driver, in rounds
+until none is left, each round followed by a full global route (commit
+c7ed6c7; ``flow/top/clock_split.tcl``, shared with the ECO script). A
+trial of that stage in a copy of this run's build, from its tree stage, split
+four nets in the first round and one in the second (a repeater net that the
+first round's new driver had taken from 43.1 to 63.2 ps), and then read::
+
+    [INFO FLW-0953] worst estimated clock slew after global routing: 53.2 ps on clknet_4_11_0_clk_regs
+    [INFO FLW-0964] worst estimated data slew after global routing: 250.5 ps at u_write1/_465_/A
+
+On the global-route estimate with sign-off's clock arrivals, the trial's
+worst setup read -10.9 ps and hold -5.0 ps (4 endpoints each), against
+-24.6 ps and -2.3 ps for this run's own global route, which the ECO stage
+took to +6.9 ps and +5.0 ps; core_clk's registers spread 85.9 ps at SS
+against 86.6 ps. The trial was not routed. Laying the top out again from the
+global-route stage (about 2.5 hours to its sign-off here) was left to the next
+run, and the row stays in ``signoff/pending``.
 
 =====================  ==================  ==================
 Top                    signoff-run-5       signoff-run-6

@@ -33,8 +33,10 @@ register stages in the top's database. signoff-run-5 laid out both levels from a
 * `make signoff` passed 15 of its 16 steps. The top's clock-tree check fails: two nets at the fourth level of core_clk's
   tree read 61.5 ps at SS, 60.1 ps at TT and 62.3 ps at FF at a leaf buffer's input, against 60 ps. Three attempts
   (the tree stage's upsizing, the ECO stage's fastest twins, and a second driver on the routed database, whose
-  routing took every net again) have missed it; the split belongs in the tree stage, which needs a new top run from
-  there. The row stands in `signoff/pending`.
+  routing took every net again) have missed it. The global-route stage now gives such nets a second driver before
+  detailed routing (commit c7ed6c7), which a trial at global route took to 53.2 ps estimated, but no top has been
+  routed from it: the committed flow differs from signoff-run-6's from global routing on, so `make signoff` lays
+  the top out again from there. The row stands in `signoff/pending`.
 * No tag v1.2 was made, since `make signoff` does not pass every step. Release 1.1 (tag v1.1, at commit 7321151) stays
   the last release whose `make signoff` passed every step (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
 
@@ -153,7 +155,9 @@ fixed count, and signoff-run-1 to signoff-run-3 ran every stage on 14. After glo
 registers spread wider than 30 um into regional copies (`flow/top/icg_clone.tcl`). Its clock-tree stage puts a repeater
 halfway to every clock cell more than 48 um from its driver, builds the test clock's own tree to the six clock muxes, each mux's test gate moved onto its output gate, and
 balances it in shift (`flow/top/cts_hook.tcl`, `flow/top/shift_balance.tcl`). Its global routing takes less of M2 to M4
-than the platform's default (`flow/top/fastroute.tcl`) and routes in full after each repair (`flow/top/grt_hook.tcl`).
+than the platform's default (`flow/top/fastroute.tcl`) and routes in full after each repair (`flow/top/grt_hook.tcl`);
+since commit c7ed6c7 it then gives every buffer-driven clock net over 56 ps of estimated slew a second driver, in
+rounds, each with a full route (`flow/top/clock_split.tcl`), which signoff-run-6 predates.
 The ECO stage on the routed top gives Vt twins, which move no wire, to the drivers of slow clock nets, to the clock
 cells of core_clk's early and late tails until its registers spread over at most 84 ps at SS, and to the clock cells of
 port registers more than 38 ps from the mean arrival, and then mends the last setup and hold misses the same way

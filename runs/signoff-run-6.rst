@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 signoff-run-6: release 1.2's top laid out again, signed off
-=========================================================
+===========================================================
 
 signoff-run-5 left the top with three sign-off checks open (routing,
 electrical, record) and one own check (the clock tree). This run lays out the

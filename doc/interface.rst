@@ -219,7 +219,8 @@ table gives the guarantees that tests can rely on.
        24 Gb/s) after the ``CTRL`` write that enabled the lane, from any bit
        offset of the lane word, when the search takes the true alignment.
        Each code lock at a wrong alignment adds ``miss_limit`` hunt windows
-       of 64 words and a new search. Unscrambled traffic (seed 0) with a
+       of 64 words, each lengthened by up to 63 words where a sighting that
+       is not repeated restarted it, and a new search. Unscrambled traffic (seed 0) with a
        constant payload can need many such rounds. After a bit slip the lock
        first drops, within ``miss_limit`` blocks, and the bound then counts
        from the drop.
@@ -524,7 +525,8 @@ Reset              Clocks that must run
 =================  ====================================================================
 
 With ``hclk`` stopped through a whole core reset the slave keeps its toggle,
-so the core performs the last access again when the reset ends. With
+so after an odd number of transfers since the toggles were last cleared, the
+core performs the last access again when the reset ends. With
 ``core_clk`` stopped during a lane reset the read side never sees the reset
 and reads stale entries again. ``rclkN`` may be stopped during a core reset,
 for example at power-up before the lane's CDR locks. The lane's elastic buffer

@@ -256,7 +256,8 @@ takes longer in time.
 Where the data keep a wrong alignment valid for a whole run, code lock is
 taken there. The hunt then counts ``miss_limit`` empty windows (256 words by
 default) and the search starts again, so each such round adds about 273
-words. With scrambled data this is rare, but unscrambled traffic (seed 0) with
+words, and up to 63 more for each sighting that is not repeated, since a
+sighting restarts the window. With scrambled data this is rare, but unscrambled traffic (seed 0) with
 a constant payload can need many rounds. After a bit slip the lock must first
 drop, through the invalid count or after ``miss_limit`` missed markers, so up
 to ``miss_limit`` blocks pass before the search starts.
@@ -1360,8 +1361,7 @@ dropped too, and every later super-block must arrive. In 0xD4 lane 3 fails
 alone, and the super-block must arrive with ``cap_err``. The scoreboard looks
 up each lane's columns of word 1 among the set's super-blocks and fails any
 super-block whose lanes name different ones, with or without ``cap_err``.
-Until then a flagged super-block that arrived during a disturbance passed
-unread, which hid a failed block read with the wrong super-block. A deskew
+A deskew
 whose failed heads neither vote nor are ever discarded sends 0xD2 with lane
 0's failed block of 0xD1 at lags of 12, 35 and 58 characters, the first
 super-block that the other lanes agree on after the lane resets with lane 0's

@@ -21,6 +21,11 @@ repair_design -slew_margin 35 -cap_margin 20 -verbose
 detailed_placement
 full_global_route congestion_post_repair_design.rpt
 
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+full_global_route congestion_post_repair_timing.rpt
+
 # Clock nets over the slew limit
 # The tree stage judges clock slew on the placement estimate, which read 0.48
 # to 1.3 times the routed slew of signoff-run-6's clock nets over 40 ps. This
@@ -29,13 +34,15 @@ full_global_route congestion_post_repair_design.rpt
 # read 66.4 and 59.4 ps here. So every buffer-driven clock net over 50 ps here
 # (60 ps at the lowest ratio read) gets a second driver
 # (flow/top/clock_split.tcl) before detailed routing. Only the new cells move,
-# and the whole design is routed globally again. The split comes ahead of
-# timing repair, which then sees the tree's new arrivals.
+# and the whole design is routed globally again. The split follows timing
+# repair: its cells are made in the database directly, and the parasitic
+# estimator then refuses any later repair command (EST-0104). The ECO stage's
+# Vt repair on the routed top takes what the new arrivals cost.
 source $::env(TOP_FLOW)/clock_split.tcl
 # A second driver loads the net that feeds the first, which can then go over
 # in turn (in a trial, a repeater net from 43.1 to 63.2 ps), so the split
-# repeats, up to four rounds, each followed by a full global route.
-for { set round 1 } { $round <= 4 } { incr round } {
+# repeats, up to six rounds, each followed by a full global route.
+for { set round 1 } { $round <= 6 } { incr round } {
   set slow_clock_nets [::clock_split::slow_nets 50.0]
   utl::info FLW 952 "clock slew, round $round: [llength $slow_clock_nets] clock nets over 50 ps after global routing"
   if { ![llength $slow_clock_nets] } {
@@ -57,11 +64,6 @@ for { set round 1 } { $round <= 4 } { incr round } {
   check_placement -verbose
   full_global_route congestion_post_clock_split_$round.rpt
 }
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-full_global_route congestion_post_repair_timing.rpt
-
 lassign [::clock_split::worst] worst_clock_slew worst_clock_net
 utl::info FLW 953 [format "worst estimated clock slew after global routing: %.1f ps on %s" \
   $worst_clock_slew $worst_clock_net]

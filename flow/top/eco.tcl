@@ -315,6 +315,92 @@ fix_paths min -1 max $::eco_margin(min)
 report_worst "after Vt repair"
 utl::info FLW 985 "Vt repair: [dict get $::vt_swaps setup] cells faster for setup, [dict get $::vt_swaps hold] slower for hold"
 
+# Hold misses that no data cell can take
+# A hold path whose data cells and launching register are all at their
+# slowest twin gets its capturing register's clock buffers faster twins, and
+# then its launching register's clock buffers slower ones, from the leaf up to
+# three levels, one cell at a time. signoff-run-7 left one such path at
+# -0.7 ps at FF: a scan connection from one register's QN through two RVT hold
+# buffers to the next register's SI, launched by a leaf behind one of the
+# global-route stage's second clock drivers. A swap is kept only where the
+# endpoint's hold gains, setup keeps its margin or where it was, no more hold
+# endpoints miss than before and the worst hold is no worse, the buffer's
+# loads stay under 50 ps of slew at SS, and every port register stays within
+# 38 ps of the mean arrival.
+proc hold_endpoints { } {
+  return [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1]
+}
+
+proc clock_chain { inst } {
+  set chain {}
+  set iterm [register_clock_pin $inst]
+  while { $iterm ne "NULL" && [llength $chain] < 3 } {
+    set driver [clock_driver $iterm]
+    if { $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      break
+    }
+    lappend chain $driver
+    set iterm [clock_input $driver]
+  }
+  return $chain
+}
+
+proc port_offset { } {
+  set worst 0.0
+  dict for {name offset} [port_arrivals] {
+    set worst [expr { max($worst, abs($offset)) }]
+  }
+  return $worst
+}
+
+set clock_hold_swaps 0
+set work {}
+foreach path_end [hold_endpoints] {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if { [catch { set start_inst [sta::sta_to_db_inst [$start instance]] }]
+       || [catch { set end_inst [sta::sta_to_db_inst [$end instance]] }]
+       || $start_inst eq "NULL" || $end_inst eq "NULL" } {
+    continue
+  }
+  lappend work [list [get_full_name $end] $start_inst $end_inst]
+}
+foreach item $work {
+  lassign $item endpoint start_inst end_inst
+  foreach {register step} [list $end_inst 1 $start_inst -1] {
+    if { [[$register getMaster] isBlock] } {
+      continue
+    }
+    foreach driver [clock_chain $register] {
+      if { [endpoint_slack $endpoint min] >= $::eco_margin(min) } {
+        break
+      }
+      set twin [vt_twin $driver $step]
+      if { $twin eq "NULL" } {
+        continue
+      }
+      set master [$driver getMaster]
+      set before [endpoint_slack $endpoint min]
+      set setup_floor [expr { min([worst_slack max], $::eco_margin(max)) }]
+      set hold_worst [worst_slack min]
+      set misses [llength [hold_endpoints]]
+      $driver swapMaster $twin
+      set net [[$driver findITerm Y] getNet]
+      if { [endpoint_slack $endpoint min] <= $before || [worst_slack max] < $setup_floor
+           || [worst_slack min] < $hold_worst || [llength [hold_endpoints]] > $misses
+           || [clock_load_slew $net] > 50.0 || [port_offset] > 38.0 } {
+        $driver swapMaster $master
+        continue
+      }
+      incr clock_hold_swaps
+      utl::info FLW 954 [format "hold at %s: %s %s to %s, %.1f to %.1f ps" $endpoint [$driver getName] \
+        [$master getName] [$twin getName] $before [endpoint_slack $endpoint min]]
+    }
+  }
+}
+report_worst "after clock hold repair"
+
 # Data slew
 # Sign-off holds every pin to Liberty's 320 ps at each corner. Repair met it
 # on the global-route estimate, but signoff-run-5's routed wires left two

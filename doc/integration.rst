@@ -312,7 +312,7 @@ pin of each tree, buffers, gates and muxes included, to the same 60 ps at SS,
 TT and FF in both modes. On signoff-run-1 it found at most 50.4 ps at TT, at
 the input of ``clkbuf_leaf_82_clk_regs``, a buffer inside the ``core_clk``
 tree, where the same pin saw 53.4 ps at SS. On signoff-run-3 the worst pin saw
-57.5 ps at SS.
+57.5 ps at SS, and on signoff-run-7, release 1.2's top, 52.2 ps at SS.
 
 The registers on the port paths stood within the spread below of their
 clock's mean arrival (signoff-run-1). The ``core_clk`` limit of 44.4 ps is 5%

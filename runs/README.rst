@@ -320,3 +320,23 @@ the cause and the fix of each.
      - 0
      - 2,758 after pass 0 (42 min)
      - 3 cells added
+   * - signoff-run-7, top
+     - global routing on at a1110b9 (placement and tree of signoff-run-6), ECO stage and second sign-off at c0a32b3, 14 threads, on signoff-run-5's partition
+     - frlt_top, release 1.2
+     - from global routing to views, 7 clock nets given a second driver (49.2 ps estimated after); make signoff 16 of 16 steps; SIGNOFF PASS with 30 checks; release runs
+     - sign-off: +7.0 (func SS)
+     - 0
+     - sign-off: +5.07 (FF)
+     - 0
+     - 8,963, 872, 346, 3, 0 after passes 0 to 4
+     - 5,185.6
+   * - eco-hold trial
+     - c0a32b3 (flow/top/eco.tcl), 1 thread, on a copy of signoff-run-7's first routed top
+     - frlt_top
+     - ECO stage alone; 3 clock buffers above the capturing register of the one hold miss to SLVT
+     - +7.0
+     - 0
+     - -0.7 before, +5.1 after
+     - not run
+     - not run (no wire moves)
+     - 3 cells swapped

@@ -16,16 +16,16 @@ frlt_lane,timed_endpoints,5494
 frlt_lane,wire_length_um,51375.2
 frlt_top,bench_line_gbps,96
 frlt_top,bench_payload_gbps,93
-frlt_top,cell_area_um2,5183.51
+frlt_top,cell_area_um2,5185.58
 frlt_top,core_area_um2,35594
 frlt_top,die_area_um2,36542.6
 frlt_top,excepted_endpoints,176
 frlt_top,exceptions,20
-frlt_top,hold_slack_ns,0.005043
+frlt_top,hold_slack_ns,0.005071
 frlt_top,max_delays_ns,9.4778
 frlt_top,period_ns,0.8889
-frlt_top,power_mw,74.1452
-frlt_top,setup_slack_ns,0.006868
+frlt_top,power_mw,74.1765
+frlt_top,setup_slack_ns,0.006996
 frlt_top,synth_cells,21920
 frlt_top,timed_endpoints,26434
-frlt_top,wire_length_um,356295
+frlt_top,wire_length_um,356541

@@ -340,3 +340,13 @@ the cause and the fix of each.
      - not run
      - not run (no wire moves)
      - 3 cells swapped
+   * - empty-run-1
+     - c1f8876, 14 threads, empty build folder
+     - frlt_lane and frlt_top, release 1.2
+     - partition to views, identical to signoff-run-5's; top through global routing, identical to signoff-run-6's and signoff-run-7's; stopped in detailed routing's second pass
+     - partition +15.2 (ECO's own timing); top not measured
+     - not measured
+     - partition +14.0 (ECO's own timing)
+     - 0
+     - partition 4,600, 554, 384, 3, 1, 1, 0; top 8,963 after pass 0
+     - as signoff-run-5 and signoff-run-7

@@ -160,5 +160,7 @@ The layout was built in steps: the partition and the top's synthesis and
 floorplan in signoff-run-5 (12 threads), the top's placement and tree in
 signoff-run-6 and its global routing on in this run (14 threads). Every
 stage's inputs match the committed files, but ``make signoff`` from an empty
-build folder has not been run on release 1.2, and on 14 threads its partition
-may come out differently from signoff-run-5's.
+build folder has not been run to the end on release 1.2. empty-run-1
+(runs/empty-run-1.rst) rebuilt the partition on 14 threads identical to
+signoff-run-5's, and the top identical to this build through global routing,
+before it was stopped.

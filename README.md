@@ -31,8 +31,10 @@ the top again from placement (runs/signoff-run-6.rst), and signoff-run-7 the top
   (func, SS) and +5.07 ps of hold (FF). The global-route stage's second drivers for clock nets over 50 ps of estimated
   slew took the tree's worst pin from 62.3 ps (signoff-run-6) to 52.2 ps at SS, and the ECO stage's clock-side hold
   repair took the one hold miss they left (-0.7 ps at FF) to +5.07 ps.
-* Tag v1.2 marks this state. `make signoff` from an empty build folder has not been run on release 1.2 (see the
-  targets); release 1.1 (tag v1.1, at commit 7321151) was built so (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
+* Tag v1.2 marks this state. `make signoff` from an empty build folder has not been run to the end on release 1.2:
+  empty-run-1 repeated the partition and the top's stages through global routing exactly and was stopped in detailed
+  routing (see the targets). Release 1.1 (tag v1.1, at commit 7321151) was built so (runs/signoff-run-3.rst,
+  runs/signoff-run-4.rst).
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed
 routing did not converge. Its scripts and patches (`flow/eco/`, `eco/drop_count/`, `signoff/frlt_top_eco*.toml`) stay in
@@ -52,7 +54,7 @@ another run.
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record included) | signoff-run-7 | met |
 | Release runs (`--release`) | SIGNOFF PASS at each level | partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (both at c0a32b3) | signoff-run-7 | met |
 | `make signoff` | every step passes | all 16 steps pass, on a build folder that kept the partition of signoff-run-5 and the top's placement and tree of signoff-run-6 | signoff-run-7 | met |
-| `make signoff` from an empty folder in one go | every step passes | not run on release 1.2: on 14 threads it takes about 4 hours, longer than a working session leaves after its runs; the partition was built on 12 threads and may come out differently on 14 | none | open |
+| `make signoff` from an empty folder in one go | every step passes | not run to the end on release 1.2 (about 4 hours on 14 threads). empty-run-1, from an empty folder on 14 threads, rebuilt the partition identical to signoff-run-5's (netlist, views, LEF and layout) and the top identical to the signed-off build through global routing and the first detailed-routing pass, and was stopped there (runs/empty-run-1.rst) | empty-run-1 | open |
 | Partition outline | at most 3,320 um2 | 3,235.8 um2 | signoff-run-5 | met |
 | Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,543 um2 (330.91 x 110.43 um), core 35,594 um2; goals pass | signoff-run-7 | met |
 | Partition setup, hold (sign-off, all modes and corners) | no negative slack | +15.2 ps, +13.7 ps | signoff-run-5 | met |

@@ -218,10 +218,14 @@ table gives the guarantees that tests can rely on.
      - ``STATUS`` shows block lock at most 333 lane words (500 ns at
        24 Gb/s) after the ``CTRL`` write that enabled the lane, from any bit
        offset of the lane word, when the search takes the true alignment.
-       Each code lock at a wrong alignment adds ``miss_limit`` hunt windows
-       of 64 words, each lengthened by up to 63 words where a sighting that
-       is not repeated restarted it, and a new search. Unscrambled traffic (seed 0) with a
-       constant payload can need many such rounds. After a bit slip the lock
+       Each code lock at a wrong alignment adds a hunt of ``miss_limit``
+       misses and a new search. A miss comes after a 64-word window without
+       a sighting, or 64 words after a sighting that is not repeated, so it
+       can take up to 128 words. A false K0 repeated 64 words later adds a
+       window of up to 128 words without a miss as symbol 1 (the 9-bit
+       move), and as symbol 0 gives block lock at the wrong boundary until
+       ``miss_limit`` markers in a row are missed. Unscrambled traffic
+       (seed 0) with a constant payload can need many such rounds. After a bit slip the lock
        first drops, within ``miss_limit`` blocks, and the bound then counts
        from the drop.
    * - All lanes locked, skew at most 60 characters, no errors beyond two

@@ -254,11 +254,13 @@ the enable's crossing. The bound counts lane words, so at lower line rates it
 takes longer in time.
 
 Where the data keep a wrong alignment valid for a whole run, code lock is
-taken there. The hunt then counts ``miss_limit`` empty windows (256 words by
-default) and the search starts again, so each such round adds about 273
-words, and up to 63 more for each sighting that is not repeated, since a
-sighting restarts the window. With scrambled data this is rare, but unscrambled traffic (seed 0) with
-a constant payload can need many rounds. After a bit slip the lock must first
+taken there. The hunt then counts ``miss_limit`` misses by the rules above and
+the search starts again. A false K0 that is repeated 64 words later is taken
+like a true one: as symbol 1 it moves the alignment by 9 bits, and as symbol 0
+it gives block lock at the wrong boundary, which lasts until ``miss_limit``
+markers in a row are missed. The interface specification, section Delivery
+and drops, gives what such a round adds. With scrambled data this is rare, but
+unscrambled traffic (seed 0) with a constant payload can need many rounds. After a bit slip the lock must first
 drop, through the invalid count or after ``miss_limit`` missed markers, so up
 to ``miss_limit`` blocks pass before the search starts.
 

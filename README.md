@@ -14,16 +14,17 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them. Power
 straps are hidden. Final database after the ECO stage, commit c0a32b3.*
 
-**Status.** Release 1.2 is **signed off**: `make signoff` passed all 16 steps, the sign-off command gives SIGNOFF PASS
-at both levels in the sign-off step and in the release runs, and `signoff/pending` is empty. Release 1.2 is release
-1.1's RTL with the drop count that counts every distinct lost sequence number, and with four repairs: a failed lane
-block is read only with its own super-block (or dropped), the marker hunt restarts its invalid count at a sighting, a
-disabled lane shows no lock, and after a core reset the elastic buffer reads nothing until its write side has been
-reset. The top's functional SDC bounds the core reset's path into the AHB slave to 400 ps, the clock-tree check judges
-every corner and mode, and the latency check counts the trigger's register stages in the top's database. The layout
-was built in three runs on one build folder: signoff-run-5 laid out both levels (runs/signoff-run-5.rst), signoff-run-6
-the top again from placement (runs/signoff-run-6.rst), and signoff-run-7 the top again from global routing
-(runs/signoff-run-7.rst):
+**Status.** Release 1.2 is **not yet signed off**. Its layout passes all 16 steps of `make signoff`, and the sign-off
+command gives SIGNOFF PASS at both levels in the sign-off step and in the release runs, but that layout was built in
+three runs on one kept build folder. `make signoff` from a clean checkout with an empty build folder, which the
+requirements ask for, has not yet run to the end on release 1.2, and that row stands in `signoff/pending`. Release 1.2
+is release 1.1's RTL with the drop count that counts every distinct lost sequence number, and with four repairs: a
+failed lane block is read only with its own super-block (or dropped), the marker hunt restarts its invalid count at a
+sighting, a disabled lane shows no lock, and after a core reset the elastic buffer reads nothing until its write side
+has been reset. The top's functional SDC bounds the core reset's path into the AHB slave to 400 ps, the clock-tree
+check judges every corner and mode, and the latency check counts the trigger's register stages in the top's database.
+The layout was built so: signoff-run-5 laid out both levels (runs/signoff-run-5.rst), signoff-run-6 the top again from
+placement (runs/signoff-run-6.rst), and signoff-run-7 the top again from global routing (runs/signoff-run-7.rst):
 
 * Partition (signoff-run-5's): SIGNOFF PASS with 28 checks in the sign-off step and in its release run, and its own
   checks pass.
@@ -31,9 +32,9 @@ the top again from placement (runs/signoff-run-6.rst), and signoff-run-7 the top
   (func, SS) and +5.07 ps of hold (FF). The global-route stage's second drivers for clock nets over 50 ps of estimated
   slew took the tree's worst pin from 62.3 ps (signoff-run-6) to 52.2 ps at SS, and the ECO stage's clock-side hold
   repair took the one hold miss they left (-0.7 ps at FF) to +5.07 ps.
-* Tag v1.2 marks this state. `make signoff` from an empty build folder has not been run to the end on release 1.2:
-  empty-run-1 repeated the partition and the top's stages through global routing exactly and was stopped in detailed
-  routing (see the targets). Release 1.1 (tag v1.1, at commit 7321151) was built so (runs/signoff-run-3.rst,
+* Tag v1.2 marks the release's commit. `make signoff` from an empty build folder has not been run to the end on
+  release 1.2: empty-run-1 repeated the partition and the top's stages through global routing exactly and was stopped
+  in detailed routing (see the targets). Release 1.1 (tag v1.1, at commit 7321151) was built so (runs/signoff-run-3.rst,
   runs/signoff-run-4.rst).
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed

@@ -350,3 +350,13 @@ the cause and the fix of each.
      - 0
      - partition 4,600, 554, 384, 3, 1, 1, 0; top 8,963 after pass 0
      - as signoff-run-5 and signoff-run-7
+   * - signoff-run-8
+     - 9a5ecf5 (tag v1.2), clean clone, empty build folder, 14 threads; release runs from a second clean clone on its build
+     - frlt_lane and frlt_top, release 1.2
+     - make signoff from empty in one run (2 h 51 min): 16 of 16 steps; SIGNOFF PASS, 27 and 29 checks (lock not applicable there); release runs SIGNOFF PASS, 28 and 30; netlists, views and layout identical to signoff-run-5's and signoff-run-7's
+     - sign-off: partition +15.2, top +7.0 (func SS)
+     - 0
+     - sign-off: partition +13.7, top +5.07 (FF)
+     - 0
+     - partition 4,600, 554, 384, 3, 1, 1, 0; top 8,963, 872, 346, 3, 0
+     - partition 1,802.7; top 5,185.6

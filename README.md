@@ -10,32 +10,30 @@ times, and the top `frlt_top` with the four partitions, four `fakeregfile_128x64
 
 ![The routed top](runs/frlt_top_layout.png)
 
-*Release 1.2's top as routed in signoff-run-7 (330.9 x 110.4 um): the four partitions on the south edge, the PLL
+*Release 1.2's top as routed in signoff-run-8 (330.9 x 110.4 um): the four partitions on the south edge, the PLL
 keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, and the shared logic north of them. Power
-straps are hidden. Final database after the ECO stage, commit c0a32b3.*
+straps are hidden. Final database after the ECO stage, commit 9a5ecf5; drawn from signoff-run-8's build, the picture is
+byte-identical to the one that signoff-run-7's build gave.*
 
-**Status.** Release 1.2 is **not yet signed off**. Its layout passes all 16 steps of `make signoff`, and the sign-off
-command gives SIGNOFF PASS at both levels in the sign-off step and in the release runs, but that layout was built in
-three runs on one kept build folder. `make signoff` from a clean checkout with an empty build folder, which the
-requirements ask for, has not yet run to the end on release 1.2, and that row stands in `signoff/pending`. Release 1.2
-is release 1.1's RTL with the drop count that counts every distinct lost sequence number, and with four repairs: a
-failed lane block is read only with its own super-block (or dropped), the marker hunt restarts its invalid count at a
-sighting, a disabled lane shows no lock, and after a core reset the elastic buffer reads nothing until its write side
-has been reset. The top's functional SDC bounds the core reset's path into the AHB slave to 400 ps, the clock-tree
-check judges every corner and mode, and the latency check counts the trigger's register stages in the top's database.
-The layout was built so: signoff-run-5 laid out both levels (runs/signoff-run-5.rst), signoff-run-6 the top again from
-placement (runs/signoff-run-6.rst), and signoff-run-7 the top again from global routing (runs/signoff-run-7.rst):
+**Status.** Release 1.2 is **signed off**. `make signoff` from a clean checkout of its commit 9a5ecf5 (tag v1.2),
+with an empty build folder, passed all 16 steps in signoff-run-8 (runs/signoff-run-8.rst): SIGNOFF PASS at both
+levels and every own script. Both `--release` runs on that build gave SIGNOFF PASS, and `signoff/pending` is empty.
+Release 1.2 is release 1.1's RTL with the drop count that counts every distinct lost sequence number, and with four
+repairs: a failed lane block is read only with its own super-block (or dropped), the marker hunt restarts its invalid
+count at a sighting, a disabled lane shows no lock, and after a core reset the elastic buffer reads nothing until its
+write side has been reset. The top's functional SDC bounds the core reset's path into the AHB slave to 400 ps, the
+clock-tree check judges every corner and mode, and the latency check counts the trigger's register stages in the top's
+database. Later commits change only documents and run records.
 
-* Partition (signoff-run-5's): SIGNOFF PASS with 28 checks in the sign-off step and in its release run, and its own
+* Partition: SIGNOFF PASS with 27 checks in the sign-off step and 28 in its release run, which compares the locked
+  limits; no locked limits lay beside the clean checkout, so the sign-off step's lock check did not apply. Its own
   checks pass.
-* Top (signoff-run-7's): SIGNOFF PASS with 30 checks, record included, and in its release run, with +7.0 ps of setup
-  (func, SS) and +5.07 ps of hold (FF). The global-route stage's second drivers for clock nets over 50 ps of estimated
-  slew took the tree's worst pin from 62.3 ps (signoff-run-6) to 52.2 ps at SS, and the ECO stage's clock-side hold
-  repair took the one hold miss they left (-0.7 ps at FF) to +5.07 ps.
-* Tag v1.2 marks the release's commit. `make signoff` from an empty build folder has not been run to the end on
-  release 1.2: empty-run-1 repeated the partition and the top's stages through global routing exactly and was stopped
-  in detailed routing (see the targets). Release 1.1 (tag v1.1, at commit 7321151) was built so (runs/signoff-run-3.rst,
-  runs/signoff-run-4.rst).
+* Top: SIGNOFF PASS with 29 checks in the sign-off step and 30 in its release run, with +7.0 ps of setup (func, SS)
+  and +5.07 ps of hold (FF).
+* The layout equals the one that signoff-run-5, -6 and -7 built in three runs on one kept build folder: both final
+  netlists and the partition's views are byte-identical, and KLayout's layout comparison finds both GDS files
+  identical. Release 1.1 (tag v1.1, at commit 7321151) was also signed off from an empty folder
+  (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed
 routing did not converge. Its scripts and patches (`flow/eco/`, `eco/drop_count/`, `signoff/frlt_top_eco*.toml`) stay in
@@ -44,46 +42,43 @@ to release 1.1's RTL. Release 1.2 carries the change in its source instead.
 
 ## Targets and measured results
 
-Figures are from signoff-run-7 (release 1.2's top: placement and tree from signoff-run-6 at commit 7f7339c, global
-routing on at commit a1110b9, ECO stage and sign-off at commit c0a32b3) and, for the partition, from signoff-run-5
-(commit 48eb5f4, ECO stage 01cf80a), whose partition signoff-run-6 and signoff-run-7 reuse, except where a row names
-another run.
+Figures are from signoff-run-8: `make signoff` on 14 threads from a clean checkout of commit 9a5ecf5 with an empty
+build folder, both levels, and its release runs, except where a row names another run.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff-run-5 (signed off again in signoff-run-7) | met |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record included) | signoff-run-7 | met |
-| Release runs (`--release`) | SIGNOFF PASS at each level | partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks (both at c0a32b3) | signoff-run-7 | met |
-| `make signoff` | every step passes | all 16 steps pass, on a build folder that kept the partition of signoff-run-5 and the top's placement and tree of signoff-run-6 | signoff-run-7 | met |
-| `make signoff` from an empty folder in one go | every step passes | not run to the end on release 1.2 (about 4 hours on 14 threads). empty-run-1, from an empty folder on 14 threads, rebuilt the partition identical to signoff-run-5's (netlist, views, LEF and layout) and the top identical to the signed-off build through global routing and the first detailed-routing pass, and was stopped there (runs/empty-run-1.rst) | empty-run-1 | open |
-| Partition outline | at most 3,320 um2 | 3,235.8 um2 | signoff-run-5 | met |
-| Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,543 um2 (330.91 x 110.43 um), core 35,594 um2; goals pass | signoff-run-7 | met |
-| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +15.2 ps, +13.7 ps | signoff-run-5 | met |
-| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +7.0 ps (func, SS), +5.07 ps (FF) | signoff-run-7 | met |
-| Top routing (sign-off) | no marker | 0 markers, 0 opens, 0 shorts | signoff-run-7 | met |
-| Slew, capacitance, fanout (sign-off) | Liberty's limits | top: worst slew 243.3 ps at SS, 226.2 ps at FF (limit 320 ps), capacitance met, no fanout limit in Liberty or the SDC; partition: met | signoff-run-7, signoff-run-5 | met |
-| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +7.0 ps (SS), hold +5.1 ps (FF, func and shift) | signoff-run-7 | met |
-| Partition pin skew in shift (own script) | the 110 ps that the partition states | 78.4 ps at SS (u_lane0), 61.2 ps at FF | signoff-run-7 | met |
-| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 519.1 ps, 89.1 ps at SS | signoff-run-7 | met |
-| hclk skew, top (own script) | 80 ps | 2.5 ps at SS and TT, 2.6 ps at FF, 88 registers | signoff-run-7 | met |
-| Clock-tree slew, top (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 52.2 ps at SS, 40.5 ps at TT, 39.7 ps at FF, in both modes | signoff-run-7 | met |
-| Clock-tree slew, partition (own script, same scope) | 60 ps | 42.7 ps (SS, core_clk's and test_clk's trees; rclk's 40.6 ps) | signoff-run-5 | met |
-| rclk insertion, skew in the partition | 350 ps, 80 ps | 181.7 ps, 19.0 ps (SS) | signoff-run-5 | met |
-| Trigger latency (register stages from the SRAM read counted in the top's database, plus routed output path) | 8 core cycles, 7,111 ps | 7 stages + 624.5 ps = 6,846.8 ps (SS); 6,588.1 ps (FF) | signoff-run-7 | met |
-| Static IR drop, top | 2.5% | 2.07% (estimate, SRAMs at 5 mW each) | signoff-run-7 | met |
-| Static IR drop, partition | 0.5% | 0.39% | signoff-run-5 | met |
-| Gray pointer bits | 500 ps, 100 ps spread | PASS at SS and FF (table in the hand-off) | signoff-run-5 | met |
-| SLVT share | at most 25% a level | 16.3% partition (signoff-run-5); top 15.3% | signoff-run-7 | met |
-| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top (2,222 cycles) | signoff-run-7 | met |
-| Floorplan and channels, top (own scripts) | every item | floorplan 53 of 53, channels pass | signoff-run-7 | met |
-| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff-run-7 and `make test` at d3182ae | met |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the clean checkout) | signoff-run-8 | met |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock not applicable in the clean checkout) | signoff-run-8 | met |
+| Release runs (`--release`) | SIGNOFF PASS at each level | partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks; lock compared in both | signoff-run-8 | met |
+| `make signoff` from a clean checkout with an empty build folder | every step passes | all 16 steps pass, in 2 h 51 min on 14 threads | signoff-run-8 | met |
+| Partition outline | at most 3,320 um2 | 3,235.8 um2 | signoff-run-8 | met |
+| Top outline | at most 37,100 um2 (goal on die_area_um2 in the locked limits) | die 36,543 um2 (330.91 x 110.43 um), core 35,594 um2; goals pass | signoff-run-8 | met |
+| Partition setup, hold (sign-off, all modes and corners) | no negative slack | +15.2 ps, +13.7 ps | signoff-run-8 | met |
+| Top setup, hold (sign-off, both modes, SS, TT, FF) | no negative slack | +7.0 ps (func, SS), +5.07 ps (FF) | signoff-run-8 | met |
+| Top routing (sign-off) | no marker | 0 markers, 0 opens, 0 shorts | signoff-run-8 | met |
+| Slew, capacitance, fanout (sign-off) | Liberty's limits | top: worst slew 243.3 ps at SS, 226.2 ps at FF (limit 320 ps), capacitance met, no fanout limit in Liberty or the SDC; partition: met | signoff-run-8 | met |
+| Flat timing, top with four partitions (own script) | no negative slack | every group passes; worst func setup +7.0 ps (SS), hold +5.1 ps (FF, func and shift) | signoff-run-8 | met |
+| Partition pin skew in shift (own script) | the 110 ps that the partition states | 78.4 ps at SS (u_lane0), 61.2 ps at FF | signoff-run-8 | met |
+| core_clk insertion and skew, top pin to every register (own script) | 595 ps, 100 ps | 519.1 ps, 89.1 ps at SS | signoff-run-8 | met |
+| hclk skew, top (own script) | 80 ps | 2.5 ps at SS and TT, 2.6 ps at FF, 88 registers | signoff-run-8 | met |
+| Clock-tree slew, top (own script, every tree pin at SS, TT and FF in func and shift) | 60 ps | 52.2 ps at SS, 40.5 ps at TT, 39.7 ps at FF, in both modes | signoff-run-8 | met |
+| Clock-tree slew, partition (own script, same scope) | 60 ps | 42.7 ps (SS, core_clk's and test_clk's trees; rclk's 40.6 ps) | signoff-run-8 | met |
+| rclk insertion, skew in the partition | 350 ps, 80 ps | 181.7 ps, 19.0 ps (SS) | signoff-run-8 | met |
+| Trigger latency (register stages from the SRAM read counted in the top's database, plus routed output path) | 8 core cycles, 7,111 ps | 7 stages + 624.5 ps = 6,846.8 ps (SS); 6,588.1 ps (FF) | signoff-run-8 | met |
+| Static IR drop, top | 2.5% | 2.07% (estimate, SRAMs at 5 mW each) | signoff-run-8 | met |
+| Static IR drop, partition | 0.5% | 0.39% | signoff-run-8 | met |
+| Gray pointer bits | 500 ps, 100 ps spread | PASS at SS and FF (table in the hand-off) | signoff-run-8 | met |
+| SLVT share | at most 25% a level | 16.3% partition, 15.3% top | signoff-run-8 | met |
+| Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top (2,222 cycles) | signoff-run-8 | met |
+| Floorplan and channels, top (own scripts) | every item | floorplan 53 of 53, channels pass | signoff-run-8 | met |
+| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff-run-8 and `make test` at d3182ae | met |
 | The top's surviving mutants | a test that catches each, where one can | 4: the rs_search cut tag and the read side without the core reset, both caught by the partition bench; the inverted rclk mux, stopped by flat timing on a netlist copy (signoff-run-3); the write pointer synchronizer's reset value, equivalent at the rated clocks | `make test` at d3182ae | met, outside the sign-off count |
 | New runs for the repairs | each fails on the earlier RTL and passes on release 1.2's | failed_heads, hunt, stopped_status and stopped_counters fail on commit 46e598b's RTL and pass on release 1.2's; bench 21 of 21 | bench runs of both RTLs | met |
-| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-7 bench | met |
+| Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-8 bench | met |
 | `make test` (CI) on a clean checkout with an empty HOME | passes | `.ci/run` on a clean clone of 4b2e1d6 with an empty HOME passed in 19 min 54 s; CI's own run of de3b02f passed in 1,324 s | 4b2e1d6, de3b02f | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
-the SRAMs' 5 mW each in the power (74.2 mW in signoff-run-7) and the drop. In release 1.1 (signoff-run-3) the partition held
+the SRAMs' 5 mW each in the power (74.2 mW in signoff-run-8) and the drop. In release 1.1 (signoff-run-3) the partition held
 14,830 placed cells and the top 34,439 of its own at the final stage, so the placed total is about 93,800 against the 111,000 that the
 requirements estimate (see the specification, section Size and matcher count). No logic was added to reach a size.
 
@@ -123,7 +118,7 @@ mutant results):
   kit's file leaves every register behind a gate untimed in shift. The project's own scripts read a run-time copy
   without that condition, and the hand-off says which line to drop.
 * The top's slow and fast views time the SRAM at typical, and the top's margins are thin: +5.07 ps of hold at FF
-  (the ECO stage's 5 ps margin) and +7.0 ps of setup at SS on signoff-run-7, from the core reset synchronizer to a
+  (the ECO stage's 5 ps margin) and +7.0 ps of setup at SS on signoff-run-8, from the core reset synchronizer to a
   register-file word clock gate's enable.
 * Sign-off times the partitions by their views, which read the top's scan-in paths into them with slack to spare
   where flat timing read -19.2 ps on signoff-run-6 before the ECO stage's scan-in pass. Flat timing is the check
@@ -173,7 +168,7 @@ run at hclk in function (`flow/top/eco_shift.tcl`).
 the project's own scripts on the routed layouts into `build/checks/`, and collects the hand-off views of each level into
 `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF for each corner, the SDC of both modes written from
 the final database and read back in a fresh OpenSTA session, the Gray pointer and trigger latency reports, and a
-MANIFEST). On 14 threads the partition takes about 20 minutes to its views, the top about 1 h 45 min to its views (1 h 26 min of it in detailed routing on signoff-run-7), and the sign-off steps, checks and hand-off about 40 minutes in series; signoff-run-3 took 2 h 59 min in all. `make -k signoff` runs every step and ends by naming each step that
+MANIFEST). On 14 threads, from an empty build folder (signoff-run-8), the partition took 22 minutes to its views, the top 1 h 57 min to its views (1 h 22 min of it in detailed routing), and the sign-off steps, checks and hand-off 32 minutes in series: 2 h 51 min in all. `make -k signoff` runs every step and ends by naming each step that
 did not pass. Only SIGNOFF PASS counts as passed. Note that the flow's own makefile clears `MAKEFLAGS`, so `make -n` on a
 flow target builds for real; only `make -n signoff` is guarded.
 

@@ -75,7 +75,7 @@ build folder, both levels, and its release runs, except where a row names anothe
 | The top's surviving mutants | a test that catches each, where one can | 4: the rs_search cut tag and the read side without the core reset, both caught by the partition bench; the inverted rclk mux, stopped by flat timing on a netlist copy (signoff-run-3); the write pointer synchronizer's reset value, equivalent at the rated clocks | `make test` at d3182ae | met, outside the sign-off count |
 | New runs for the repairs | each fails on the earlier RTL and passes on release 1.2's | failed_heads, hunt, stopped_status and stopped_counters fail on commit 46e598b's RTL and pass on release 1.2's; bench 21 of 21 | bench runs of both RTLs | met |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-8 bench | met |
-| `make test` (CI) on a clean checkout with an empty HOME | passes | `.ci/run` on a clean clone of 4b2e1d6 with an empty HOME passed in 19 min 54 s; CI's own run of de3b02f passed in 1,324 s | 4b2e1d6, de3b02f | met |
+| `make test` (CI) on a clean checkout with an empty HOME | passes | `.ci/run` on a clean clone of f2eb38e with an empty HOME passed in 17 min 41 s; CI's own run of 9a5ecf5 passed in 1,233 s | f2eb38e, 9a5ecf5 | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
 the SRAMs' 5 mW each in the power (74.2 mW in signoff-run-8) and the drop. In release 1.1 (signoff-run-3) the partition held
@@ -139,7 +139,7 @@ checks on the RTL of both levels (the partition's mutants included), the four-st
 testbench at the partition's own ports with its two mutant trials (`scripts/lane_bench.sh --mutants`), the partition through
 global placement with its floorplan and scan check, and the early sign-off runs of both levels (the top on a netlist
 synthesized against a pins-only view of the partition, since CI builds no partition views). With the twelve bench
-runs of release 1.2 it passed in 19 min 54 s on a clean clone of commit 4b2e1d6 with an empty HOME, on a machine
+runs of release 1.2 it passed in 17 min 41 s on a clean clone of commit f2eb38e with an empty HOME, on a machine
 that was otherwise idle. The top's floorplan check (`make check-floorplan-top`) needs
 the partition's views and runs outside CI.
 

@@ -83,21 +83,28 @@ set_max_delay 888.9 -ignore_clock_latency -from $entries -to [get_clocks core_cl
 # The read follows the pointer by two core cycles, so there is no hold relation.
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
-# Core reset into rclk
-set core_reset_first [frlt_data_pins [frlt_registers *u_ebuf.u_core_reset_sync.sync_stage1*]]
-# The write side of the elastic buffer takes the core reset through a synchronizer. It is a
-# level held for at least 64 core cycles, so one rclk period bounds it.
-set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to $core_reset_first
+# Core reset hold into rclk
+set write_hold_first [frlt_data_pins [frlt_registers *u_ebuf.u_write_hold_sync.sync_stage1*]]
+# The write side of the elastic buffer takes the core reset, and the hold after it, through a
+# synchronizer. It is a level held from the core reset until rclk has run several cycles, so one
+# rclk period bounds it.
+set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to $write_hold_first
 # Asynchronous clocks, no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to $core_reset_first
+set_false_path -hold -from [get_clocks core_clk] -to $write_hold_first
 
-# Write-side reset into core_clk
-set write_reset_first [frlt_data_pins [frlt_registers *u_ebuf.u_wr_reset_sync.sync_stage1*]]
-# After a core reset the read side waits for the write side's reset level, which is held for
-# several rclk cycles, so one core period bounds it.
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rclk] -to $write_reset_first
+# Hold probe, into rclk and back into core_clk
+set probe_first [frlt_data_pins [frlt_registers *u_ebuf.u_probe_sync.sync_stage1*]]
+set echo_first [frlt_data_pins [frlt_registers *u_ebuf.u_echo_sync.sync_stage1*]]
+# The probe keeps its value until its echo has returned through both synchronizers, at least two
+# rclk cycles, so one rclk period bounds it.
+set_max_delay 1500 -ignore_clock_latency -from [get_clocks core_clk] -to $probe_first
 # Asynchronous clocks, no hold relation.
-set_false_path -hold -from [get_clocks rclk] -to $write_reset_first
+set_false_path -hold -from [get_clocks core_clk] -to $probe_first
+# The echo changes at most once an rclk cycle and is a level until the probe moves again, so one
+# core period bounds it.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rclk] -to $echo_first
+# Asynchronous clocks, no hold relation.
+set_false_path -hold -from [get_clocks rclk] -to $echo_first
 
 # Configuration
 set enable_first [frlt_data_pins [frlt_registers *u_enable_sync.sync_stage1*]]

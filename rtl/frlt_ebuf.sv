@@ -2,8 +2,9 @@
 // Eight entries of flops are written in rclk and read in core_clk under 4-bit Gray pointers, and only the
 // pointers pass through synchronizers. The buffer is reset as one unit, with each side's reset synchronized
 // into the other domain and both pointers held at zero while either is active. A block that a lane reset
-// cuts short, or that finds no room, is closed with one abort entry. After a core reset nothing is read
-// until the write side has been reset too.
+// cuts short, or that finds no room, is closed with one abort entry. After a core reset the write side is
+// held in reset, and nothing is read, until rclk has run long enough to replace the power-up or stale
+// values of every rclk register that the read side relies on.
 module frlt_ebuf (
   input  logic        rclk,
   input  logic        rclk_rst_n,
@@ -35,16 +36,19 @@ module frlt_ebuf (
 
   // Resets across the boundary
 
-  logic core_reset_rclk;
+  localparam int HOLD_TRIPS = 8;
+
+  logic write_hold;
+  logic write_hold_rclk;
   logic lane_rst_n_core;
   logic wr_reset;
   logic rd_reset;
 
-  frlt_sync #(.WIDTH(1)) u_core_reset_sync (
+  frlt_sync #(.WIDTH(1)) u_write_hold_sync (
     .clk (rclk),
     .rst (1'b0),
-    .d   (core_reset),
-    .q   (core_reset_rclk)
+    .d   (write_hold),
+    .q   (write_hold_rclk)
   );
 
   // Taken from the pin rather than from the rclk synchronizer, so that the read side is already held
@@ -56,37 +60,57 @@ module frlt_ebuf (
     .rst_n       (lane_rst_n_core)
   );
 
-  assign wr_reset = lane_reset | core_reset_rclk;
+  assign wr_reset = lane_reset | write_hold_rclk;
   assign rd_reset = core_reset | ~lane_rst_n_core;
 
-  // With rclk stopped through a core reset the write pointer keeps its old value, and the entries
-  // under it are stale. So after a core reset the read side waits until it has seen the write side
-  // in reset and out of it again.
-  logic wr_reset_q;
-  logic wr_reset_core;
-  logic write_reset_seen;
+  // rclk may be stopped through a core reset, so afterwards every rclk register can still hold its
+  // power-up or stale value: the synchronizer stages, the write pointer and entries, and the lane's
+  // pipeline ahead of the buffer. The core side therefore holds the write side in reset from the core
+  // reset on, and keeps the read side closed, until rclk has been seen to run. A probe bit makes round
+  // trips through a two-flop synchronizer into rclk and one back; the core side inverts it at each
+  // return. Stale stages can return at most the first trip, and each later trip needs an rclk edge that
+  // moves the probe into the last rclk stage, after one that moved it into the first. HOLD_TRIPS trips
+  // thus take at least 2 * HOLD_TRIPS - 3 rclk edges, the first within two core cycles before the reset
+  // ended. By the second the hold is through its synchronizer, by the third the write side is reset,
+  // and the rest replace the stages of a disabled lane's pipeline while the write pointer, at zero,
+  // passes its synchronizer. This holds at any ratio of the two clocks.
+  logic probe;
+  logic probe_rclk;
+  logic probe_echo;
+  logic [3:0] hold_trips;
   logic write_ready;
 
-  always_ff @(posedge rclk) begin
-    wr_reset_q <= wr_reset;
-  end
+  frlt_sync #(.WIDTH(1)) u_probe_sync (
+    .clk (rclk),
+    .rst (1'b0),
+    .d   (probe),
+    .q   (probe_rclk)
+  );
 
-  frlt_sync #(.WIDTH(1)) u_wr_reset_sync (
+  // Not cleared by the core reset, so that a stale echo holds an rclk value, which matches the probe
+  // at most once.
+  frlt_sync #(.WIDTH(1)) u_echo_sync (
     .clk (core_clk),
     .rst (1'b0),
-    .d   (wr_reset_q),
-    .q   (wr_reset_core)
+    .d   (probe_rclk),
+    .q   (probe_echo)
   );
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      write_reset_seen <= 1'b0;
-    end else if (wr_reset_core) begin
-      write_reset_seen <= 1'b1;
+      probe <= 1'b0;
+      hold_trips <= '0;
+      write_hold <= 1'b1;
+    end else if (write_hold && probe_echo == probe) begin
+      probe <= ~probe;
+      hold_trips <= hold_trips + 4'd1;
+      if (hold_trips == 4'(HOLD_TRIPS - 1)) begin
+        write_hold <= 1'b0;
+      end
     end
   end
 
-  assign write_ready = write_reset_seen && !wr_reset_core;
+  assign write_ready = !write_hold;
 
   // Write side
 

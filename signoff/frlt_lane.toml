@@ -76,18 +76,18 @@ reason = "lane enable into rclk and the two lock levels into core_clk, each thro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ebuf.wr_reset_q"]
-reason = "the write side's reset level into core_clk through a two-flop synchronizer, so that after a core reset the read side waits until the write side has been reset"
+from = ["u_ebuf.write_hold", "u_ebuf.probe"]
+reason = "the write side's hold after a core reset and the probe that ends it, each into rclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebuf.u_probe_sync.sync_stage2"]
+reason = "the probe's echo into core_clk through a two-flop synchronizer, which counts rclk's round trips after a core reset"
 
 [[crossing]]
 scheme = "static"
 from = ["cfg_run_length_q", "cfg_miss_limit_q", "cfg_invalid_limit_q", "cfg_seed_q"]
 reason = "cfg_run_length, cfg_miss_limit, cfg_invalid_limit and cfg_seed may change only while cfg_enable is low (the specification's rule), so they reach rclk without synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_q"]
-reason = "the core reset, registered at the partition edge, reaches the write side of the elastic buffer through a two-flop synchronizer, so the buffer is reset as one unit"
 
 [[crossing]]
 scheme = "reset"

@@ -383,9 +383,8 @@ alone or together, with these rules:
 
 * The clocks named for each reset in the interface specification, section
   Resets, must run while it is asserted. A lane whose ``rclkN`` was stopped
-  during a core reset, for example at power-up before its CDR locks, delivers
-  nothing until it has been reset itself for 32 cycles with its clock
-  running.
+  during a core reset, for example at power-up before its CDR locks, must be
+  reset itself for 32 cycles with its clock running before it is enabled.
 * ``hresetn`` is asserted and released in step with ``hclk``, as AHB-Lite
   requires.
 * After ``core_rst_n`` rises, the slave answers ERROR for up to 8 ``hclk``

@@ -534,8 +534,10 @@ core performs the last access again when the reset ends. With
 ``core_clk`` stopped during a lane reset the read side never sees the reset
 and reads stale entries again. ``rclkN`` may be stopped during a core reset,
 for example at power-up before the lane's CDR locks. The lane's elastic buffer
-then reads nothing until its write side has been reset, so the lane delivers
-nothing until it has been reset for 32 cycles with its clock running.
+then holds its write side in reset and reads nothing until ``rclkN`` has run
+at least 13 cycles after the core reset. Only the lane's own reset clears its
+logic ahead of the buffer, so the lane must be reset for 32 cycles with its
+clock running before it is enabled.
 ``core_clk`` may stop while no reset is low. Each lane's buffer then fills and
 its open block is cut with one abort entry, an AHB transfer waits for the
 clock (the bound of 8 wait states does not apply), and delivery resumes as

@@ -302,13 +302,26 @@ use, and 3 of the 8 remain spare. A full buffer could only occur with a core
 clock slower than ``rclk``. Should it happen, the rest of the open block is
 dropped and closed with one abort entry as soon as an entry frees up.
 
-The buffer is reset as a unit (see `Resets`_). After a core reset the read
-side reads nothing until it has seen its write side in reset and out of it
-again, through a two-flop synchronizer of the write side's reset. With
-``rclkN`` stopped through a core reset the write pointer keeps its old value
-and the entries under it are stale, so they stay unread until the lane is
-reset with its clock running. A lane reset in the middle of a
-block loses that block's entries still in the buffer, so the core side sends
+The buffer is reset as a unit (see `Resets`_). A core reset also sets a hold
+on the core side, which resets the write side through the same two-flop
+synchronizer into ``rclk`` and keeps the read side from reading. ``rclkN`` may
+be stopped through the core reset, so when it ends every ``rclk`` register can
+still hold its power-up or stale value: the synchronizer stages, the write
+pointer and entries, and the lane's pipeline ahead of the buffer. The hold
+therefore lasts until a probe bit has made eight round trips into ``rclk`` and
+back, each way through two flops, and the core side inverts the probe at each
+return. Stale stages can return at most the first trip, and every later one
+needs an ``rclk`` edge that moves the probe into the first stage and another
+that moves it into the second, so the hold ends at least 13 ``rclk`` edges
+after the core reset, at any ratio of the clocks. By the second edge the hold
+is through its synchronizer and by the third the write side is reset. The
+remaining edges drain a disabled lane's pipeline (its enable synchronizer,
+the hunt and decode stages) while the write pointer, at zero, passes to the
+core side. With ``rclk`` at the full rate the hold ends 32 ns after the core
+reset (a simulation of the buffer alone), and at any rate well before a lane
+enabled then can confirm its first marker, which takes 64 words.
+
+A lane reset in the middle of a block loses that block's entries still in the buffer, so the core side sends
 one ``dec_abort`` entry in their place once the reset has ended in both clock
 domains. A core reset in the meantime cancels it, because it clears the top as
 well. After any reset the write side stores nothing until the next framing
@@ -737,7 +750,9 @@ bypassed so that the tester controls the reset directly.
    * - ``core_rst_n``
      - ``core_clk``
      - All core state is cleared, configuration included, so the lanes are
-       disabled again. The elastic buffers are held empty. The AHB slave
+       disabled again. The elastic buffers are held empty until their
+       ``rclk`` has run at least 13 cycles after the reset (see `Elastic
+       buffer`_). The AHB slave
        answers ERROR while it sees the core in reset and ends an open
        transfer with ERROR.
    * - ``hresetn``
@@ -1484,7 +1499,8 @@ ports (see `Partition testbench`_).
 The fourth, which also survives the partition's run, inverts a bit of the
 reset value of the write pointer's synchronizer in the elastic buffer's read
 side. That reset no longer shows anywhere. After a core reset the read side
-waits for the write side's reset to pass and end, and after a lane reset the
+waits for the hold, which ends at least ten ``rclk`` edges after the write
+pointer has returned to zero (see `Elastic buffer`_), and after a lane reset the
 write side's reset ends at least four ``rclk`` and two core cycles after the
 pin, while the read side leaves reset three core cycles after it. Either way
 the synchronizer has taken the true pointer twice before the first read. Only
@@ -1528,8 +1544,8 @@ Weaknesses
    * - A read side of the elastic buffer that ignores the core reset is not
        seen at the top's ports, so the top's mutant check keeps it as a
        survivor. Its pointer keeps its value through the reset, and once the
-       write side has been reset it reads the entries from there up to the
-       write side's zero, and then stands where a cleared one would.
+       hold after the core reset ends it reads the entries from there up to
+       the write side's zero, and then stands where a cleared one would.
      - At most 15 stale entries, read just after the core reset ends. The
        partition's decoder and the top ignore entries before the first word 0,
        so only a stale word 0 among them would act. This is reasoned from the
@@ -1557,16 +1573,18 @@ Weaknesses
        failed in func at SS and FF with "rclk3 reaches every register
        inverted". The sign-off timing check reads the same constraints, but
        it was not run on that copy.
-   * - A lane whose ``rclk`` was stopped through a core reset sends nothing
-       until it has been reset itself. The write side of its elastic buffer
-       sees a core reset only through its ``rclk``, and the read side reads
-       nothing until it has seen the write side in reset.
-     - With the lane reset left out of the stopped_counters run's rounds, all
-       four lanes showed block lock in ``STATUS`` again and no super-block was
-       delivered from then on.
+   * - A lane whose ``rclk`` was stopped through a core reset keeps its
+       power-up or stale state ahead of the elastic buffer until its own
+       reset. Only the hunt of a disabled lane is cleared while its clock
+       runs, so a lane enabled before its clock starts can send blocks from
+       that state.
+     - With the lane reset left out of the stopped_counters run's rounds, the
+       run passed at 30 seeds: the lane, still disabled when its clock ran
+       again, locked and delivered with the others. A lane enabled before its
+       clock starts was not run.
      - The integration notes' rule that such a lane is reset for 32 cycles
-       once its clock runs, which the stopped runs follow. Nothing at the
-       top's ports tells a lane that missed it.
+       with its clock running before it is enabled, which the stopped runs
+       follow. Nothing at the top's ports tells a lane that missed it.
    * - Release 1.2: a sequence number lost again in a later cycle, after
        another number has been counted or delivered, is counted again, as in
        release 1.1. A cycle that counts several numbers remembers only

@@ -94,13 +94,15 @@ mutant results):
   cut records in `frlt_rs_search` (two wait only with the core clock slower than the lane clock, and the wrong tags
   name blocks that the top has already discarded), the elastic buffer's read side left out of a core reset (its stale
   entries follow the reset and hold no word 0 in any run), an inverted rclk mux (a 50% duty cycle puts the falling
-  edge inside the data's valid window), and an inverted reset bit of the write pointer's synchronizer, which the read
-  side's wait for the write side hides at the rated clocks and which also survives the partition's own run (29 of
+  edge inside the data's valid window), and an inverted reset bit of the write pointer's synchronizer, which the elastic
+  buffer's hold after a core reset hides at the rated clocks and which also survives the partition's own run (29 of
   30). The partition testbench (`tb/frlt_lane_tb.sv`, run by `make test`) catches the first two at the partition's
   own ports, and the flat timing check stops on a copy of a final netlist with that mux inverted. The sign-off
   mutant check counts only the top's bench, so all four stay survivors there.
-* A lane whose rclk was stopped through a core reset delivers nothing until it has been reset with its clock running,
-  as the integration notes require, and nothing at the ports tells that it missed the reset: STATUS shows its lock.
+* A lane whose rclk was stopped through a core reset keeps its power-up or stale state ahead of the elastic buffer until
+  its own reset, and only a disabled lane's hunt is cleared while its clock runs. The integration notes require such a
+  lane to be reset for 32 cycles with its clock running before it is enabled, and nothing at the ports tells that it
+  missed the reset. A lane enabled before its clock starts was not simulated.
 * A failed block that can't be tied to its lane's previous block is dropped with its super-block, so after a lane
   regains lock its failed blocks are dropped until one of its blocks passes, and traffic in which every lane fails
   is never delivered.

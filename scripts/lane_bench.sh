@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/verif/lane
 runs=(records core_reset)
+seeded_runs=(stopped_power_up late_clock)
+seeds=200
 mutants=false
 [ "${1:-}" = --mutants ] && mutants=true
 mkdir -p "$out"
@@ -28,11 +30,12 @@ build() {
 
 # Verilator's own lines start with "- " and are left out of the run's last line.
 run() {
-    local dir=$1 test=$2 start
+    local dir=$1 test=$2 log=$3 start
+    shift 3
     start=$(date +%s%N)
-    timeout 60 "$dir/obj/frlt_lane_tb" +test="$test" +verilator+quiet > "$dir/$test.log" 2>&1
-    last=$(grep -v '^- ' "$dir/$test.log" | tail -n 1)
-    reason=$(grep -m 1 '^BENCH FAIL' "$dir/$test.log" || echo "no verdict (timeout or crash)")
+    timeout 60 "$dir/obj/frlt_lane_tb" +test="$test" "$@" +verilator+quiet > "$log" 2>&1
+    last=$(grep -v '^- ' "$log" | tail -n 1)
+    reason=$(grep -m 1 '^BENCH FAIL' "$log" || echo "no verdict (timeout or crash)")
     milliseconds=$((($(date +%s%N) - start) / 1000000))
     [ "$last" = "BENCH PASS" ]
 }
@@ -40,12 +43,35 @@ run() {
 # Unchanged RTL
 build "$out" "${sources[@]}" || fail "build failed (see $out/build.log)"
 for test in "${runs[@]}"; do
-    if run "$out" "$test"; then
+    if run "$out" "$test" "$out/$test.log"; then
         echo "test=$test: BENCH PASS in $milliseconds ms"
     else
         fail "test=$test on the unchanged RTL: $reason (see $out/$test.log)"
     fi
 done
+
+# Random power-ups: every register starts at a value drawn from the seed
+mkdir -p "$out/seeds"
+seeded_failures=0
+for test in "${seeded_runs[@]}"; do
+    failed=0
+    first=""
+    start=$(date +%s%N)
+    for seed in $(seq 1 $seeds); do
+        log=$out/seeds/$test.$seed.log
+        run "$out" "$test" "$log" +verilator+rand+reset+2 +verilator+seed+$seed && continue
+        failed=$((failed + 1))
+        [ -n "$first" ] || first="seed $seed: $reason (see $log)"
+    done
+    milliseconds=$((($(date +%s%N) - start) / 1000000))
+    if [ $failed -eq 0 ]; then
+        echo "test=$test: BENCH PASS on all $seeds seeds in $milliseconds ms"
+    else
+        echo "test=$test: $failed of $seeds seeds failed, the first $first" >&2
+        seeded_failures=$((seeded_failures + 1))
+    fi
+done
+[ $seeded_failures -eq 0 ] || fail "$seeded_failures seeded runs failed on the unchanged RTL"
 $mutants || exit 0
 
 # Mutants: name, file, sed edit
@@ -67,7 +93,7 @@ for entry in "${mutant_list[@]}"; do
 
     caught=""
     for test in "${runs[@]}"; do
-        run "$dir" "$test" && continue
+        run "$dir" "$test" "$dir/$test.log" && continue
         caught="$caught test=$test"
         echo "  $name, test=$test: $reason"
     done

@@ -6,19 +6,25 @@ module frlt_lane_tb;
   localparam int MAX_BLOCKS = 16;
   localparam longint RECORD_CYCLES = 48;
   localparam int CORE_RESET_CYCLES = 64;
+  localparam int POWER_UP_RESET_CYCLES = 160;
+  localparam real BLOCK_NS = 96.0;
   localparam real LOCK_NS = 500.0;
   localparam real WATCHDOG_NS = 40000.0;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-  // Clocks
+  // Clocks: rclk stays low while rclk_run is 0 and restarts on its own grid
   logic rclk = 1'b0;
+  bit   rclk_run = 1'b1;
   logic core_clk = 1'b0;
   real  core_high_ns = 0.445;
   real  core_low_ns = 0.444;
 
   initial begin
     #0.05;
-    forever #0.75 rclk = ~rclk;
+    forever begin
+      #0.75;
+      rclk = rclk_run ? ~rclk : 1'b0;
+    end
   end
 
   initial begin
@@ -161,19 +167,20 @@ module frlt_lane_tb;
   int     set_block;
   int     block_total;
   longint last_record;
-  longint last_entry;
+  longint last_entry = 0;
   bit     quiet;
   bit     rst_seen [2] = '{1'b1, 1'b1};
   longint reset_fell;
 
-  int opened;
-  int complete;
-  int cut;
-  int clean_records;
-  int corrected_records;
-  int failed_records;
-  int waited_max;
-  int waited_runs;
+  // Set here, since some runs start every variable at a random value
+  int opened = 0;
+  int complete = 0;
+  int cut = 0;
+  int clean_records = 0;
+  int corrected_records = 0;
+  int failed_records = 0;
+  int waited_max = 0;
+  int waited_runs = 0;
 
   bit   trace;
   event entry_seen;
@@ -367,13 +374,21 @@ module frlt_lane_tb;
     held = !rst_seen[1];
     rst_seen[1] = rst_seen[0];
     rst_seen[0] = core_rst_n;
-    if (held) begin
+    // At edges 1 and 2 of the power-up reset the outputs still hold their initial values, which
+    // are random in the runs that ask for it.
+    if (cycle < 3) begin
+      clear_scoreboard();
+    end else if (held) begin
       if (dec_valid || fix_valid) begin
         fail($sformatf("dec_valid %b fix_valid %b seen at edge %0d of a core reset, low from edge 3 (edge 1 takes core_rst_n low)",
                        dec_valid, fix_valid, cycle - reset_fell + 1));
       end
       clear_scoreboard();
     end else begin
+      if (quiet && (dec_valid || dec_word0 || dec_abort || fix_valid)) begin
+        fail($sformatf("dec_valid %b dec_word0 %b dec_abort %b fix_valid %b while the lane is reset or disabled",
+                       dec_valid, dec_word0, dec_abort, fix_valid));
+      end
       if (fix_valid) begin
         take_record();
       end
@@ -539,6 +554,69 @@ module frlt_lane_tb;
     close_run();
   endtask
 
+  // Stopped clock at power-up
+  // With rclk stopped and rclk_rst_n high through the core reset, every rclk register still holds
+  // its power-up value when the clock starts: the synchronizer stages, the buffer's write side and
+  // the pipeline ahead of it. The lane reset falls only after lead edges, so those values have
+  // some cycles to reach the read side.
+  task automatic power_on_stopped();
+    rclk_run = 1'b0;
+    rclk_rst_n = 1'b1;
+    core_rst_n = 1'b0;
+    cfg_enable = 1'b0;
+    repeat (POWER_UP_RESET_CYCLES) @(posedge core_clk);
+    core_rst_n <= #0.2 1'b1;
+  endtask
+
+  task automatic start_clock(input int lead, input int cycles);
+    rclk_run = 1'b1;
+    if (lead == 0) begin
+      rclk_rst_n = 1'b0;
+    end else begin
+      repeat (lead) @(posedge rclk);
+      rclk_rst_n <= #0.2 1'b0;
+    end
+    repeat (cycles) @(posedge rclk);
+    rclk_rst_n <= #0.2 1'b1;
+  endtask
+
+  // Stopped power-up
+  // The lane is never enabled, so no output may rise from the end of the core reset to the end of
+  // the run, through the clock start and the lane reset of 40 cycles two cycles later.
+  task automatic run_stopped_power_up();
+    cfg_seed = '0;
+    power_on_stopped();
+    waiting_for = "the lane clock start";
+    #300.0;
+    start_clock(2, 40);
+    waiting_for = "the end of the run";
+    #500.0;
+  endtask
+
+  // Late clock
+  // The clock starts 2 to 10 blocks after the core reset, and the lane reset falls within three of
+  // its cycles and lasts 32 to 52. The lane, then enabled, must lock and deliver its blocks and
+  // records as in the records run. The choices follow the simulator's seed.
+  task automatic run_late_clock();
+    int blocks;
+    int lead;
+    int cycles;
+    blocks = $urandom_range(10, 2);
+    lead = $urandom_range(3, 0);
+    cycles = $urandom_range(52, 32);
+    $display("frlt_lane_tb: clock starts %0d blocks after the core reset, lane reset after %0d edges for %0d",
+             blocks, lead, cycles);
+    load_set("clean");
+    power_on_stopped();
+    waiting_for = "the lane clock start";
+    #(BLOCK_NS * blocks);
+    start_clock(lead, cycles);
+    repeat (10) @(posedge core_clk);
+    enable_lane("after the late clock");
+    wait_records(6, "clean records after the late clock");
+    close_run();
+  endtask
+
   // Main
   initial begin
     string test;
@@ -552,6 +630,8 @@ module frlt_lane_tb;
     case (test)
       "records": run_records();
       "core_reset": run_core_reset();
+      "stopped_power_up": run_stopped_power_up();
+      "late_clock": run_late_clock();
       default: fail({"unknown test ", test});
     endcase
     $display("frlt_lane_tb: %0d blocks opened, %0d complete, %0d cut; records %0d clean, %0d corrected, %0d failed",

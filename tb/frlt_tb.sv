@@ -10,6 +10,7 @@ module frlt_tb;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint TICK_BASE = 64'd1000000;
   localparam real WATCHDOG_NS = 250000.0;
+  localparam real JOIN_NS = 600.0;
 
   // Register map
   localparam logic [11:0] ID = 12'h000;
@@ -3126,12 +3127,12 @@ module frlt_tb;
   // A lane whose rclk was stopped through a core reset is reset itself once its clock runs. Until
   // then, and after it, the core must show the reset values: no lock on a disabled lane, and no
   // record, cut or drop from entries its elastic buffer held before the clock stopped.
-  task automatic power_on_stopped();
+  task automatic power_on_stopped(input int core_cycles = 64);
     rclk_run = 4'h0;
     lane_rst_n = 4'hF;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (64) @(posedge core_clk);
+    repeat (core_cycles) @(posedge core_clk);
     core_rst_n <= #0.2 1'b1;
     pulse_hresetn();
     repeat (10) @(posedge hclk);
@@ -3265,6 +3266,121 @@ module frlt_tb;
     steady(2, "traffic after the stopped clocks");
   endtask
 
+  // A lane whose clock has just started is reset after lead of its edges, for cycles edges
+  task automatic late_lane_reset(input int lane, input int lead, input int cycles);
+    if (lead == 0) begin
+      lane_rst_n[lane] = 1'b0;
+    end else begin
+      repeat (lead) @(posedge rclk[lane]);
+      lane_rst_n[lane] <= #0.2 1'b0;
+    end
+    repeat (cycles) @(posedge rclk[lane]);
+    lane_rst_n[lane] <= #0.2 1'b1;
+    resets_applied++;
+  endtask
+
+  // Run: stopped_power_up
+  // As the first part of stopped_counters, but each lane's clock runs two cycles before its reset
+  // falls, with the core reset long over. Those edges are the first since power-up, so every rclk
+  // register of the lane still holds its random initial value, and nothing of it may reach the
+  // core: ERRORS, the counters and the capture port stay at 0.
+  task automatic run_stopped_power_up();
+    power_on_stopped(158);
+    #300.0;
+    expect_quiet_counters("power-up with the lane clocks stopped");
+    rclk_run = 4'hF;
+    fork
+      late_lane_reset(0, 2, 40);
+      late_lane_reset(1, 2, 40);
+      late_lane_reset(2, 2, 40);
+      late_lane_reset(3, 2, 40);
+    join
+    #500.0;
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS once each lane has been reset");
+    expect_quiet_counters("power-up once each lane has been reset");
+    if (last_valid_cycle != 0) begin
+      fail($sformatf("cap_valid at core cycle %0d with every lane disabled", last_valid_cycle));
+    end
+  endtask
+
+  // Run: late_lane_clock
+  // Power-up from random initial values, with lanes 0, 1 and 3 reset together with the core and
+  // lane 2's clock absent, its reset high. Lanes 0, 1 and 3 are enabled. After 2 to 10 super-blocks
+  // lane 2's clock starts, and within three of its cycles its reset falls for 32 to 52 cycles.
+  // Then all four lanes are enabled, and lane 2 must lock and align with the others, with every
+  // super-block delivered. The choices follow the simulator's seed.
+  task automatic run_late_lane_clock();
+    int superblocks;
+    int lead;
+    int cycles;
+    longint block;
+    real lock_ns;
+    logic [31:0] status;
+    logic [31:0] corrected;
+    logic [31:0] failed;
+    logic [31:0] delivered;
+    logic [31:0] dropped;
+    superblocks = $urandom_range(10, 2);
+    lead = $urandom_range(3, 0);
+    cycles = $urandom_range(52, 32);
+    $display("frlt_tb: lane 2's clock starts after %0d super-blocks, its reset after %0d edges for %0d",
+             superblocks, lead, cycles);
+    load_case("clean");
+    set_skew(0, 2, 0);
+    set_skew(1, 9, 11);
+    set_skew(2, 0, 30);
+    set_skew(3, 25, 4);
+
+    rclk_run = 4'b1011;
+    lane_rst_n = 4'b0100;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (80) @(posedge core_clk);
+    lane_rst_n = 4'hF;
+    @(posedge core_clk);
+    core_rst_n <= #0.2 1'b1;
+    @(posedge hclk);
+    hresetn <= #0.2 1'b1;
+    repeat (10) @(posedge hclk);
+    for (int i = 0; i < 1024; i++) begin
+      shadow[i] = '0;
+    end
+
+    // Three lanes
+    bring_up(4'b1011, 500.0, "lanes 0, 1 and 3 with lane 2's clock absent");
+    allow_gap();
+    block = lane_block(0) + longint'(superblocks);
+    while (lane_block(0) < block) begin
+      @(posedge rclk[0]);
+    end
+
+    // Lane 2 joins
+    rclk_run[2] = 1'b1;
+    late_lane_reset(2, lead, cycles);
+    enable_lanes(4'hF);
+    wait_lock(4'hF, 500.0, "lane 2 after its clock started");
+
+    // We bound the first delivery here rather than in steady, whose limit for a first super-block
+    // lies past the watchdog.
+    lock_ns = $realtime;
+    while (last_block < free_before + 1 && $realtime - lock_ns < JOIN_NS) begin
+      @(negedge core_clk);
+    end
+    if (last_block < free_before + 1) begin
+      reg_read(STATUS, status);
+      read_counters(corrected, failed, delivered, dropped);
+      fail($sformatf("%s %0d not delivered %0.0f ns after lock: STATUS %h, CNT_DELIVERED %0d, CNT_DROPPED %0d",
+                     "lane 2 after its clock started: super-block", free_before + 1, JOIN_NS, status, delivered,
+                     dropped));
+      return;
+    end
+    $display("frlt_tb: super-block %0d delivered %0.1f ns after lock", last_block, $realtime - lock_ns);
+    reg_expect(STATUS, 32'h1FF, 32'h1FF, "STATUS after lane 2 joined");
+    clear_errors();
+    check_pass_counters("after lane 2 joined");
+    reg_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after lane 2 joined");
+  endtask
+
   // Main
   initial begin
     string test;
@@ -3379,6 +3495,8 @@ module frlt_tb;
       "hunt": run_hunt();
       "stopped_status": run_stopped_status();
       "stopped_counters": run_stopped_counters();
+      "stopped_power_up": run_stopped_power_up();
+      "late_lane_clock": run_late_lane_clock();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

@@ -1348,7 +1348,7 @@ rose by 2, expected 3``. The uncorrectable pass of the errors run, whose
 check expected one drop a pass in release 1.1, now expects the model's count
 of 2, because lanes 0 and 2 lose 0x88 and 0x08 in the same cycle.
 
-Four runs check failed records at the deskew, the invalid count of the hunt
+Six runs check failed records at the deskew, the invalid count of the hunt
 and lanes whose clock stops.
 
 .. table:: Runs for failed heads, the hunt and stopped lane clocks
@@ -1367,6 +1367,15 @@ and lanes whose clock stops.
    stopped_counters  ``ERRORS`` and the counters at 0 through that power-up and through
                      core resets with one lane's clock stopped, the lane reset once its
                      clock runs
+   stopped_power_up  after a power-up with no lane clock and a core reset of 158 cycles,
+                     each lane's clock started and its reset low two edges later for 40
+                     cycles, no lane enabled: ``ERRORS``, the counters and ``cap_valid``
+                     at 0, ``STATUS`` at its reset value
+   late_lane_clock   lanes 0, 1 and 3 reset with the core and enabled, lane 2's clock
+                     started 2 to 10 super-blocks later and its reset low within 3 of
+                     its edges for 32 to 52 cycles, then all four enabled: lane 2 locks,
+                     a super-block is delivered within 600 ns of the lock, and the
+                     counters and ``ERRORS`` show clean traffic
    ================  ===================================================================
 
 The failed_heads set carries, in super-block 0xD1, a lane 0 block with four
@@ -1392,9 +1401,17 @@ such a hunt, two or more lanes still had no block lock 500 ns after the enable
 at every limit from 9 to 16.
 
 The bench stops a lane clock by holding it low while the lane's line time goes
-on, so the lane comes back where the other lanes are. The two stopped runs
-start from random initial values, which their plusargs ask of the simulator;
-every other run starts from zeros. Core-side lock synchronizers that follow
+on, so the lane comes back where the other lanes are. The stopped runs and
+late_lane_clock start from random initial values, which their plusargs ask of
+the simulator; every other run starts from zeros. stopped_power_up and
+late_lane_clock each run at three fixed seeds, chosen as seeds at which
+release 1.2's RTL fails. Over seeds 1 to 200 of a Verilator build of the bench,
+release 1.2's elastic buffer, which opened its read side on ``rclk`` values
+left from the power-up, failed stopped_power_up at 42 seeds (``ERRORS`` 0x1C
+or 0x14 with one or two drops) and late_lane_clock at 6 (``STATUS``
+0x000A00FF, no alignment and no delivery), and the buffer with the hold
+failed neither at any seed. The sign-off command's bench run on release 1.2's
+RTL fails all six fixed-seed lines in the same ways. Core-side lock synchronizers that follow
 the lane's ``rclk`` side whatever the enable show random lock bits after that
 power-up (0x000A006E) and each stopped lane's old lock bits after a core reset.
 An elastic buffer that reads after a core reset before its write side has been
@@ -1444,16 +1461,27 @@ equal the set's.
 
 .. table:: Partition bench runs
 
-   ===========  ==========================================================================
-   Run          Checks
-   ===========  ==========================================================================
-   records      lock, clean and two-error records, then the core clock at 20 ns from just
-                after a two-error block's word 63, so three blocks end in ``dec_abort``
-                while its record is computed and their failed records follow it
-   core_reset   eight core resets of 64 cycles, at words 0, 17, 40 and 62 of a block,
-                3 cycles after word 63, and 12, 30 and 38 cycles into a two-error record,
-                each followed by a new enable, block lock and records from tag 0
-   ===========  ==========================================================================
+   ================  ==========================================================================
+   Run               Checks
+   ================  ==========================================================================
+   records           lock, clean and two-error records, then the core clock at 20 ns from just
+                     after a two-error block's word 63, so three blocks end in ``dec_abort``
+                     while its record is computed and their failed records follow it
+   core_reset        eight core resets of 64 cycles, at words 0, 17, 40 and 62 of a block,
+                     3 cycles after word 63, and 12, 30 and 38 cycles into a two-error record,
+                     each followed by a new enable, block lock and records from tag 0
+   stopped_power_up  random initial values, ``rclk`` stopped with ``rclk_rst_n`` high, a core
+                     reset of 160 cycles, ``rclk`` started and ``rclk_rst_n`` low two edges
+                     later for 40 cycles, the lane never enabled: no output valid
+   late_clock        as stopped_power_up, with the clock started 2 to 10 blocks after the
+                     core reset and the lane reset within 3 of its edges for 32 to 52 cycles,
+                     then the lane enabled: six clean records
+   ================  ==========================================================================
+
+``scripts/lane_bench.sh`` runs stopped_power_up and late_clock at seeds 1 to
+200 and fails if any seed fails. Release 1.2's RTL failed 21 and 20 of them,
+each with a valid output before the enable, and the RTL with the hold fails
+none.
 
 During a core reset ``dec_valid`` and ``fix_valid`` must be low from the third
 ``core_clk`` edge, counting as the first the edge that samples ``core_rst_n``
@@ -1472,8 +1500,8 @@ mutants below written in, and requires a failing run on each. Both are caught:
    ==========================================  ===========  ==============================================
    ``cut_head`` not stepped after a waiting    records      record with tag 15, expected 0 (2 blocks owed
    cut record (``emit_cut`` stuck at 0)                     a record, the first cut)
-   elastic buffer read side without the core   core_reset   ``dec_valid`` 1 seen at edge 4 of a core reset
-   reset (``core_reset`` stuck at 0 in                      at the first reset
+   elastic buffer read side without the core   core_reset   data entry with no block open
+   reset (``core_reset`` stuck at 0 in
    ``rd_reset``)
    ==========================================  ===========  ==============================================
 

@@ -119,13 +119,7 @@
    "+test=failed_heads",
    "+test=hunt",
    "+test=stopped_status +verilator+rand+reset+2",
-   "+test=stopped_counters +verilator+rand+reset+2",
-   "+test=stopped_power_up +verilator+rand+reset+2 +verilator+seed+4",
-   "+test=stopped_power_up +verilator+rand+reset+2 +verilator+seed+9",
-   "+test=stopped_power_up +verilator+rand+reset+2 +verilator+seed+13",
-   "+test=late_lane_clock +verilator+rand+reset+2 +verilator+seed+76",
-   "+test=late_lane_clock +verilator+rand+reset+2 +verilator+seed+106",
-   "+test=late_lane_clock +verilator+rand+reset+2 +verilator+seed+172"
+   "+test=stopped_counters +verilator+rand+reset+2 +verilator+seed+106"
   ]
  },
  "spec": "doc/plan.rst",

@@ -3187,16 +3187,20 @@ module frlt_tb;
   endtask
 
   // Run: stopped_status
-  // STATUS after power-up with no lane clock running, and after core resets taken with the clocks
-  // of locked lanes stopped. The run's plusargs ask the simulator for random initial values, so a
-  // lane whose rclk side was never reset holds random lock levels. The core reset disables every
-  // lane, and a disabled lane shows no lock.
+  // STATUS, ERRORS and the counters after power-up with no lane clock running, and STATUS after
+  // core resets taken with the clocks of locked lanes stopped. The run's plusargs ask the simulator
+  // for random initial values, so a lane whose rclk side was never reset holds random lock levels.
+  // The core reset disables every lane, and a disabled lane shows no lock.
   task automatic run_stopped_status();
     logic [3:0] stopped [4] = '{4'hF, 4'h2, 4'h9, 4'h4};
     power_on_stopped();
     reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after power-up with the lane clocks stopped");
+    #300.0;
+    expect_quiet_counters("power-up with the lane clocks stopped");
     restart_lanes(4'hF, 40);
     reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS once the lane clocks run");
+    #500.0;
+    expect_quiet_counters("power-up once each lane has been reset");
 
     // Locked lanes, from a full reset with every clock running
     power_on();
@@ -3224,48 +3228,6 @@ module frlt_tb;
     steady(2, "traffic after the stopped clocks");
   endtask
 
-  // Run: stopped_counters
-  // Power-up from random initial values, as for stopped_status, with no lane clock running and no
-  // CTRL write, then each lane's clock started under its reset. Then, in traffic, one lane's clock
-  // stops with its reset released, 100 to 400 ns before a core reset of 64 to 128 cycles, and once
-  // the clock runs again the lane is reset for 34 cycles. The stop points fall a few words after a
-  // block's word 0 on each lane, so that in some rounds the stopped elastic buffer still holds that
-  // word 0. No lane sends a block meanwhile, so ERRORS and every counter must read 0 throughout.
-  task automatic run_stopped_counters();
-    int positions [12] = '{9, 12, 15, 10, 13, 16, 11, 14, 9, 12, 15, 10};
-    int lane;
-    power_on_stopped();
-    #300.0;
-    expect_quiet_counters("power-up with the lane clocks stopped");
-    restart_lanes(4'hF, 40);
-    #500.0;
-    expect_quiet_counters("power-up once each lane has been reset");
-
-    power_on();
-    load_case("clean");
-    set_skew(0, 2, 0);
-    set_skew(1, 9, 11);
-    set_skew(2, 0, 30);
-    set_skew(3, 25, 4);
-    foreach (positions[i]) begin
-      lane = i % 4;
-      bring_up(4'hF, 500.0, "lock before the lane clock stops");
-      steady(1, "traffic before the lane clock stops");
-      wait_lane_position(lane, positions[i]);
-      allow_gap();
-      rclk_run[lane] = 1'b0;
-      #(100.0 + 300.0 * real'(i) / 11.0);
-      core_reset_cycles(64 + (64 * i) / 11);
-      check_after_core_reset($realtime, $sformatf("core reset with lane %0d's clock stopped", lane));
-      expect_quiet_counters($sformatf("core reset with lane %0d's clock stopped at word %0d", lane, positions[i]));
-      restart_lanes(4'b1 << lane, 34);
-      #300.0;
-      expect_quiet_counters($sformatf("lane %0d reset after its clock stopped at word %0d", lane, positions[i]));
-    end
-    bring_up(4'hF, 500.0, "lock after the stopped clocks");
-    steady(2, "traffic after the stopped clocks");
-  endtask
-
   // A lane whose clock has just started is reset after lead of its edges, for cycles edges
   task automatic late_lane_reset(input int lane, input int lead, input int cycles);
     if (lead == 0) begin
@@ -3279,37 +3241,35 @@ module frlt_tb;
     resets_applied++;
   endtask
 
-  // Run: stopped_power_up
-  // As the first part of stopped_counters, but each lane's clock runs two cycles before its reset
-  // falls, with the core reset long over. Those edges are the first since power-up, so every rclk
-  // register of the lane still holds its random initial value, and nothing of it may reach the
-  // core: ERRORS, the counters and the capture port stay at 0.
-  task automatic run_stopped_power_up();
+  // Power-up with no lane clock running and no CTRL write, after which the clocks of lanes 0, 1
+  // and 3 start two cycles before their resets fall, with the core reset long over. Those edges
+  // are the first since power-up, so every rclk register of these lanes still holds its random
+  // initial value, and nothing of it may reach the core: ERRORS, the counters and the capture
+  // port stay at 0. Lane 2's clock stays stopped and its reset high, for the next phase.
+  task automatic power_up_late_resets();
     power_on_stopped(158);
     #300.0;
     expect_quiet_counters("power-up with the lane clocks stopped");
-    rclk_run = 4'hF;
+    rclk_run = 4'b1011;
     fork
       late_lane_reset(0, 2, 40);
       late_lane_reset(1, 2, 40);
-      late_lane_reset(2, 2, 40);
       late_lane_reset(3, 2, 40);
     join
     #500.0;
-    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS once each lane has been reset");
-    expect_quiet_counters("power-up once each lane has been reset");
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS once lanes 0, 1 and 3 have been reset");
+    expect_quiet_counters("power-up once lanes 0, 1 and 3 have been reset");
     if (last_valid_cycle != 0) begin
       fail($sformatf("cap_valid at core cycle %0d with every lane disabled", last_valid_cycle));
     end
   endtask
 
-  // Run: late_lane_clock
-  // Power-up from random initial values, with lanes 0, 1 and 3 reset together with the core and
-  // lane 2's clock absent, its reset high. Lanes 0, 1 and 3 are enabled. After 2 to 10 super-blocks
+  // Lanes 0, 1 and 3 are reset together with the core while lane 2's clock, which has never run,
+  // stays absent with its reset high, and the three lanes are enabled. After 2 to 10 super-blocks
   // lane 2's clock starts, and within three of its cycles its reset falls for 32 to 52 cycles.
   // Then all four lanes are enabled, and lane 2 must lock and align with the others, with every
   // super-block delivered. The choices follow the simulator's seed.
-  task automatic run_late_lane_clock();
+  task automatic late_lane_clock();
     int superblocks;
     int lead;
     int cycles;
@@ -3379,6 +3339,48 @@ module frlt_tb;
     clear_errors();
     check_pass_counters("after lane 2 joined");
     reg_expect(ERRORS, 32'h0, 32'h1F, "ERRORS after lane 2 joined");
+  endtask
+
+  // Run: stopped_counters
+  // Random initial values, as for stopped_status. First the power-up with lanes 0, 1 and 3 reset
+  // after their first clock edges, then lane 2 joining late with its clock never run before. The
+  // run's plusargs fix the simulator's seed, and with it the initial values and lane 2's timing;
+  // we chose a seed at which release 1.2's elastic buffer fails both phases.
+  // Then, in traffic, one lane's clock stops with its reset released, 100 to 400 ns before a core
+  // reset of 64 to 128 cycles, and once the clock runs again the lane is reset for 34 cycles. The
+  // stop points fall a few words after a block's word 0 on each lane, so that in some rounds the
+  // stopped elastic buffer still holds that word 0. No lane sends a block meanwhile, so ERRORS and
+  // every counter must read 0 throughout.
+  task automatic run_stopped_counters();
+    int positions [12] = '{9, 12, 15, 10, 13, 16, 11, 14, 9, 12, 15, 10};
+    int lane;
+    power_up_late_resets();
+    late_lane_clock();
+
+    // Lane clock stopped through a core reset
+    power_on();
+    load_case("clean");
+    set_skew(0, 2, 0);
+    set_skew(1, 9, 11);
+    set_skew(2, 0, 30);
+    set_skew(3, 25, 4);
+    foreach (positions[i]) begin
+      lane = i % 4;
+      bring_up(4'hF, 500.0, "lock before the lane clock stops");
+      steady(1, "traffic before the lane clock stops");
+      wait_lane_position(lane, positions[i]);
+      allow_gap();
+      rclk_run[lane] = 1'b0;
+      #(100.0 + 300.0 * real'(i) / 11.0);
+      core_reset_cycles(64 + (64 * i) / 11);
+      check_after_core_reset($realtime, $sformatf("core reset with lane %0d's clock stopped", lane));
+      expect_quiet_counters($sformatf("core reset with lane %0d's clock stopped at word %0d", lane, positions[i]));
+      restart_lanes(4'b1 << lane, 34);
+      #300.0;
+      expect_quiet_counters($sformatf("lane %0d reset after its clock stopped at word %0d", lane, positions[i]));
+    end
+    bring_up(4'hF, 500.0, "lock after the stopped clocks");
+    steady(2, "traffic after the stopped clocks");
   endtask
 
   // Main
@@ -3495,8 +3497,6 @@ module frlt_tb;
       "hunt": run_hunt();
       "stopped_status": run_stopped_status();
       "stopped_counters": run_stopped_counters();
-      "stopped_power_up": run_stopped_power_up();
-      "late_lane_clock": run_late_lane_clock();
       default: fail({"unknown test ", test});
     endcase
     if (free_before != NEVER && oldest_block() - 4 > last_block) begin

@@ -70,7 +70,8 @@
    "+test=skew",
    "+test=resets",
    "+test=ahb",
-   "+test=trigger"
+   "+test=trigger",
+   "+test=stopped_counters +verilator+rand+reset+2 +verilator+seed+106"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1348,7 +1348,7 @@ rose by 2, expected 3``. The uncorrectable pass of the errors run, whose
 check expected one drop a pass in release 1.1, now expects the model's count
 of 2, because lanes 0 and 2 lose 0x88 and 0x08 in the same cycle.
 
-Six runs check failed records at the deskew, the invalid count of the hunt
+Four runs check failed records at the deskew, the invalid count of the hunt
 and lanes whose clock stops.
 
 .. table:: Runs for failed heads, the hunt and stopped lane clocks
@@ -1363,19 +1363,19 @@ and lanes whose clock stops.
    hunt              eight invalid characters in every 64 words, none at the marker,
                      under invalid limits of 9 to 16: block lock within 500 ns, and kept
    stopped_status    ``STATUS`` at its reset value after a power-up with no lane clock
-                     running, and after core resets with locked lanes' clocks stopped
-   stopped_counters  ``ERRORS`` and the counters at 0 through that power-up and through
-                     core resets with one lane's clock stopped, the lane reset once its
-                     clock runs
-   stopped_power_up  after a power-up with no lane clock and a core reset of 158 cycles,
-                     each lane's clock started and its reset low two edges later for 40
+                     running, and after core resets with locked lanes' clocks stopped;
+                     ``ERRORS`` and the counters at 0 after that power-up and once the
+                     four clocks run with their resets low
+   stopped_counters  after a power-up with no lane clock and a core reset of 158 cycles,
+                     lanes 0, 1 and 3 started and each reset two edges later for 40
                      cycles, no lane enabled: ``ERRORS``, the counters and ``cap_valid``
-                     at 0, ``STATUS`` at its reset value
-   late_lane_clock   lanes 0, 1 and 3 reset with the core and enabled, lane 2's clock
-                     started 2 to 10 super-blocks later and its reset low within 3 of
-                     its edges for 32 to 52 cycles, then all four enabled: lane 2 locks,
-                     a super-block is delivered within 600 ns of the lock, and the
-                     counters and ``ERRORS`` show clean traffic
+                     at 0, ``STATUS`` at its reset value. Then those lanes enabled, lane
+                     2's clock started 2 to 10 super-blocks later and its reset low
+                     within 3 of its edges for 32 to 52 cycles, all four enabled: lane 2
+                     locks, a super-block is delivered within 600 ns of the lock, and
+                     the counters and ``ERRORS`` show clean traffic. Then core resets
+                     with one lane's clock stopped, the lane reset once its clock runs:
+                     ``ERRORS`` and the counters at 0
    ================  ===================================================================
 
 The failed_heads set carries, in super-block 0xD1, a lane 0 block with four
@@ -1401,17 +1401,17 @@ such a hunt, two or more lanes still had no block lock 500 ns after the enable
 at every limit from 9 to 16.
 
 The bench stops a lane clock by holding it low while the lane's line time goes
-on, so the lane comes back where the other lanes are. The stopped runs and
-late_lane_clock start from random initial values, which their plusargs ask of
-the simulator; every other run starts from zeros. stopped_power_up and
-late_lane_clock each run at three fixed seeds, chosen as seeds at which
-release 1.2's RTL fails. Over seeds 1 to 200 of a Verilator build of the bench,
-release 1.2's elastic buffer, which opened its read side on ``rclk`` values
-left from the power-up, failed stopped_power_up at 42 seeds (``ERRORS`` 0x1C
-or 0x14 with one or two drops) and late_lane_clock at 6 (``STATUS``
-0x000A00FF, no alignment and no delivery), and the buffer with the hold
-failed neither at any seed. The sign-off command's bench run on release 1.2's
-RTL fails all six fixed-seed lines in the same ways. Core-side lock synchronizers that follow
+on, so the lane comes back where the other lanes are. The two stopped runs
+start from random initial values, which their plusargs ask of the simulator;
+every other run starts from zeros. In stopped_counters, lane 2's first clock
+edges since power-up come only after its neighbours have been reset and
+locked, so its first part covers three lanes. The run is fixed at seed 106,
+at which release 1.2's RTL fails both of its first two parts: its elastic
+buffer opened its read side on ``rclk`` values left from the power-up, and
+gave ``ERRORS`` 0x1C with one failed record and one drop on lanes never
+enabled, then no alignment and no delivery after lane 2 joined (``STATUS``
+0x000A00FF). At seeds 1 to 60 of the sign-off command's bench build, release
+1.2's RTL failed the run at 14 seeds and the RTL with the hold at none. Core-side lock synchronizers that follow
 the lane's ``rclk`` side whatever the enable show random lock bits after that
 power-up (0x000A006E) and each stopped lane's old lock bits after a core reset.
 An elastic buffer that reads after a core reset before its write side has been

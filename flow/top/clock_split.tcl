@@ -39,12 +39,13 @@ namespace eval clock_split {
     return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
 
-  # Clock nets over the target, driven by a buffer with at least four loads,
-  # as {net slew} pairs
+  # Clock nets over the target, driven by a buffer with at least two loads,
+  # as {net slew} pairs. A split adds a load to the net above, so that net
+  # may come up in the next round with only two or three.
   proc slow_nets { target } {
     set found {}
     foreach net [[ord::get_db_block] getNets] {
-      if { [$net getSigType] ne "CLOCK" || [$net getITermCount] < 5 } {
+      if { [$net getSigType] ne "CLOCK" || [$net getITermCount] < 3 } {
         continue
       }
       set iterm [driver $net]
@@ -126,6 +127,10 @@ namespace eval clock_split {
       set side [expr { [distance $origin [lindex $centers 0]] > [distance $origin [lindex $centers 1]] ? 0 : 1 }]
       set far [lindex $groups $side]
       lassign [lindex $centers $side] x y
+      # Loads in one spot give no second group
+      if { ![llength $far] || [llength $far] == [llength $loads] } {
+        continue
+      }
 
       set name "clock_split_[incr count]"
       set second [odb::dbInst_create $block [$first getMaster] $name]

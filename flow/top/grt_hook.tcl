@@ -26,6 +26,13 @@ detailed_placement
 check_placement -verbose
 full_global_route congestion_post_repair_timing.rpt
 
+# Timing repair can leave a high-fanout net over the slew limit on the routed estimate, so design
+# repair runs once more on it.
+repair_design -slew_margin 35 -cap_margin 20 -verbose
+detailed_placement
+check_placement -verbose
+full_global_route congestion_post_repair_slew.rpt
+
 # Clock nets over the slew limit
 # The tree stage judges clock slew on the placement estimate, which read 0.48
 # to 1.3 times the routed slew of signoff-run-6's clock nets over 40 ps. This

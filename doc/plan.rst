@@ -1315,7 +1315,9 @@ by its ``+test=`` plusarg.
 
 The seven runs simulate 442 us together, which took 20 to 28 s of simulation
 in our bench checks, depending on the build machine's load. With drops and the
-four runs described below, the twelve runs simulate 511 us in about 28 s. In
+four runs described below, the twelve runs simulate 515 us. They took 65 s
+of simulation with the machine fully loaded by a layout run, and release
+1.2's twelve runs, 511 us, took about 28 s on an idle one. In
 the mask walk the trigger comes on the fourth word that has the matcher's
 value in the walked bit, so a mask bit that compares nothing fires early on
 any super-block whose words 1 to 4 don't all share that value.
@@ -1513,28 +1515,26 @@ Mutants
 
 The mutant counts below come from the sign-off command's mutant check of each
 level, with its default draw, run on the RTL with the bench as described
-here. At ten matchers the top's run catches 27 of 30 mutants over all
-modules and 19 of 20 in control logic (bars 26 and 14), with one set aside.
-The partition's own run, on the same bench, catches 29 of 30 and 20 of 20,
-with one proved equivalent. Four mutants survive at the top, and none of
+here. At ten matchers the top's run catches 28 of 30 mutants over all
+modules, with one set aside, and 19 of 20 in control logic, with two proved
+equivalent (bars 26 and 14). The partition's own run, whose list adds
+stopped_counters to seven of the top's runs, catches 30 of 30 and 20 of 20,
+with one control mutant proved equivalent. Three mutants survive at the top, and none of
 them can be told apart at the top's ports. The top's bench can't look
 further in, because the sign-off design check refuses any reference into the
 design, and the mutant check simulates a flattened netlist in which the
-partitions' ports no longer exist. Three are the first three weaknesses
+partitions' ports no longer exist. They are the first three weaknesses
 below, and the partition bench catches the first two at the partition's own
 ports (see `Partition testbench`_).
 
-The fourth, which also survives the partition's run, inverts a bit of the
-reset value of the write pointer's synchronizer in the elastic buffer's read
-side. That reset no longer shows anywhere. After a core reset the read side
-waits for the hold, which ends at least ten ``rclk`` edges after the write
-pointer has returned to zero (see `Elastic buffer`_), and after a lane reset the
-write side's reset ends at least four ``rclk`` and two core cycles after the
-pin, while the read side leaves reset three core cycles after it. Either way
-the synchronizer has taken the true pointer twice before the first read. Only
-an ``rclk`` faster than about 1.5 GHz, against the 667 MHz of the full rate,
-would let a read see the reset value, so the mutant is equivalent at the
-rated clocks and no run can catch it.
+Until the hold, the partition's run kept one more survivor, a bit of the
+reset value of the write pointer's synchronizer inverted, because the read
+side waited for the write side's reset to end before its first read. The
+read side now leaves a lane reset three core cycles after the pin without
+that wait, so a wrong reset value reads as a buffer that is not empty until
+the synchronizer takes the true pointer two cycles later, and
+stopped_counters catches it. The same run catches the hold removed after the
+core reset.
 
 The drop count's mutants (``dropped`` stuck at 0, and bit 5 of lane 2's lost
 number stuck at 0 in its comparison with ``last_seq``) are caught by the drops

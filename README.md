@@ -90,15 +90,14 @@ mutant results):
 * About 49% of three-error codewords miscorrect, and the marking of such words catches only most of them.
 * The marker hunt follows one candidate, so a false K0 ahead of the marker can starve it.
 * Detection of a bit slip takes about 1.5 blocks.
-* Four mutants of the top's run survive, each with no test at the ports that can tell it apart: the tag of waiting
+* Three mutants of the top's run survive, each with no test at the ports that can tell it apart: the tag of waiting
   cut records in `frlt_rs_search` (two wait only with the core clock slower than the lane clock, and the wrong tags
   name blocks that the top has already discarded), the elastic buffer's read side left out of a core reset (its stale
-  entries follow the reset and hold no word 0 in any run), an inverted rclk mux (a 50% duty cycle puts the falling
-  edge inside the data's valid window), and an inverted reset bit of the write pointer's synchronizer, which the elastic
-  buffer's hold after a core reset hides at the rated clocks and which also survives the partition's own run (29 of
-  30). The partition testbench (`tb/frlt_lane_tb.sv`, run by `make test`) catches the first two at the partition's
-  own ports, and the flat timing check stops on a copy of a final netlist with that mux inverted. The sign-off
-  mutant check counts only the top's bench, so all four stay survivors there.
+  entries follow the reset and hold no word 0 in any run), and an inverted rclk mux (a 50% duty cycle puts the falling
+  edge inside the data's valid window). The partition testbench (`tb/frlt_lane_tb.sv`, run by `make test`) catches
+  the first two at the partition's own ports, and the flat timing check stops on a copy of a final netlist with that
+  mux inverted. The sign-off mutant check counts only the top's bench, so all three stay survivors there. The
+  partition's own sign-off run catches all 30 of its mutants.
 * A lane whose rclk was stopped through a core reset keeps its power-up or stale state ahead of the elastic buffer until
   its own reset, and only a disabled lane's hunt is cleared while its clock runs. The integration notes require such a
   lane to be reset for 32 cycles with its clock running before it is enabled, and nothing at the ports tells that it

@@ -15,25 +15,18 @@ keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, a
 straps are hidden. Final database after the ECO stage, commit 9a5ecf5; drawn from signoff-run-8's build, the picture is
 byte-identical to the one that signoff-run-7's build gave.*
 
-**Status.** Release 1.2 is **signed off**. `make signoff` from a clean checkout of its commit 9a5ecf5 (tag v1.2),
-with an empty build folder, passed all 16 steps in signoff-run-8 (runs/signoff-run-8.rst): SIGNOFF PASS at both
-levels and every own script. Both `--release` runs on that build gave SIGNOFF PASS, and `signoff/pending` is empty.
-Release 1.2 is release 1.1's RTL with the drop count that counts every distinct lost sequence number, and with four
-repairs: a failed lane block is read only with its own super-block (or dropped), the marker hunt restarts its invalid
-count at a sighting, a disabled lane shows no lock, and after a core reset the elastic buffer reads nothing until its
-write side has been reset. The top's functional SDC bounds the core reset's path into the AHB slave to 400 ps, the
-clock-tree check judges every corner and mode, and the latency check counts the trigger's register stages in the top's
-database. Later commits change only documents and run records.
+**Status.** Release 1.3 is **not yet signed off**: its layout, signoff-run-9 (runs/signoff-run-9.rst), had not
+finished when this was written, and that row stands in `signoff/pending`. Release 1.3 is release 1.2's RTL with one
+repair: after a core reset the elastic buffer holds its write side in reset, and reads nothing, until a probe has made
+eight round trips into the lane clock and back, so it no longer trusts lane-clock registers that a stopped clock left
+at their power-up values (the plan, section Elastic buffer). The top's global-route stage also runs design repair once
+more after timing repair and splits clock nets with two or more loads.
 
-* Partition: SIGNOFF PASS with 27 checks in the sign-off step and 28 in its release run, which compares the locked
-  limits; no locked limits lay beside the clean checkout, so the sign-off step's lock check did not apply. Its own
-  checks pass.
-* Top: SIGNOFF PASS with 29 checks in the sign-off step and 30 in its release run, with +7.0 ps of setup (func, SS)
-  and +5.07 ps of hold (FF).
-* The layout equals the one that signoff-run-5, -6 and -7 built in three runs on one kept build folder: both final
-  netlists and the partition's views are byte-identical, and KLayout's layout comparison finds both GDS files
-  identical. Release 1.1 (tag v1.1, at commit 7321151) was also signed off from an empty folder
-  (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
+The last finished layout is release 1.2's, of commit 9a5ecf5 (tag v1.2), which `make signoff` from a clean checkout
+with an empty build folder signed off in signoff-run-8 (runs/signoff-run-8.rst): SIGNOFF PASS at both levels and in
+both `--release` runs, every own script passed. The layout picture and the targets table below are of that layout,
+except where a row names a later commit. Release 1.1 (tag v1.1, at commit 7321151) was also signed off from an empty
+folder (runs/signoff-run-3.rst, runs/signoff-run-4.rst).
 
 The drop count was first tried as a functional ECO on release 1.1's routed top (runs/eco-run-1.rst), whose detailed
 routing did not converge. Its scripts and patches (`flow/eco/`, `eco/drop_count/`, `signoff/frlt_top_eco*.toml`) stay in
@@ -71,11 +64,11 @@ build folder, both levels, and its release runs, except where a row names anothe
 | SLVT share | at most 25% a level | 16.3% partition, 15.3% top | signoff-run-8 | met |
 | Scan chains flushed (own simulation) | every chain | 4 of 4 on the partition; 20 of 20 on the top (2,222 cycles) | signoff-run-8 | met |
 | Floorplan and channels, top (own scripts) | every item | floorplan 53 of 53, channels pass | signoff-run-8 | met |
-| Mutants (sign-off, on the RTL) | bars 85% and 70% | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | signoff-run-8 and `make test` at d3182ae | met |
-| The top's surviving mutants | a test that catches each, where one can | 4: the rs_search cut tag and the read side without the core reset, both caught by the partition bench; the inverted rclk mux, stopped by flat timing on a netlist copy (signoff-run-3); the write pointer synchronizer's reset value, equivalent at the rated clocks | `make test` at d3182ae | met, outside the sign-off count |
-| New runs for the repairs | each fails on the earlier RTL and passes on release 1.2's | failed_heads, hunt, stopped_status and stopped_counters fail on commit 46e598b's RTL and pass on release 1.2's; bench 21 of 21 | bench runs of both RTLs | met |
+| Mutants (sign-off, on the RTL) | bars 85% and 70% | release 1.3: partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | `make test` on a clean clone of 478fdb3 | met |
+| The top's surviving mutants | a test that catches each, where one can | release 1.3: 3, the rs_search cut tag and the read side without the core reset, both caught by the partition bench, and the inverted rclk mux, stopped by flat timing on a netlist copy (signoff-run-3) | `make test` on a clean clone of 478fdb3 | met, outside the sign-off count |
+| New runs for the repairs | each fails on the earlier RTL and passes on the repaired one | release 1.3: stopped_counters at seed 106 fails on release 1.2's RTL and passes, bench 21 of 21; the partition bench's stopped_power_up and late_clock fail 21 and 20 of 200 seeds on release 1.2's RTL and none on release 1.3's. Release 1.2: failed_heads, hunt, stopped_status and stopped_counters failed on commit 46e598b's RTL | bench runs of both RTLs | met |
 | Sustained line rate (bench) | at least 96 Gb/s | 96 Gb/s (payload 93) | signoff-run-8 bench | met |
-| `make test` (CI) on a clean checkout with an empty HOME | passes | `.ci/run` on a clean clone of f2eb38e with an empty HOME passed in 17 min 41 s; CI's own run of 9a5ecf5 passed in 1,233 s | f2eb38e, 9a5ecf5 | met |
+| `make test` (CI) on a clean checkout with an empty HOME | passes | `.ci/run` on a clean clone of 478fdb3 with an empty HOME passed in 41 min on 3 threads beside a 12-thread layout run; on release 1.2 (f2eb38e) it passed in 17 min 41 s on an idle machine | 478fdb3, f2eb38e | met |
 
 Figures that rest on the typical-only SRAM view are estimates: every top timing figure that involves an SRAM path, and
 the SRAMs' 5 mW each in the power (74.2 mW in signoff-run-8) and the drop. In release 1.1 (signoff-run-3) the partition held

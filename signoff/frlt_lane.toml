@@ -66,7 +66,8 @@ reason = "elastic-buffer entries, read in core_clk only under a read pointer tha
 scheme = "synchroniser"
 from = ["u_ebuf.*"]
 to = ["u_ebuf.u_wr_gray_sync.sync_stage1", "u_ebuf.u_rd_gray_sync.sync_stage1"]
-reason = "Gray-coded elastic-buffer pointers, each bit through its own two-flop synchronizer"
+gated_by = ["u_ebuf.u_write_hold_sync.q"]
+reason = "Gray-coded elastic-buffer pointers, each bit through its own two-flop synchronizer; the read pointer's synchronizer in rclk is cleared with the write side, which the core reset's hold resets through its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +82,7 @@ reason = "the write side's hold after a core reset and the probe that ends it, e
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ebuf.u_probe_sync.sync_stage2"]
+from = ["u_ebuf.u_probe_sync.q"]
 reason = "the probe's echo into core_clk through a two-flop synchronizer, which counts rclk's round trips after a core reset"
 
 [[crossing]]

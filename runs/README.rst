@@ -360,3 +360,23 @@ the cause and the fix of each.
      - 0
      - partition 4,600, 554, 384, 3, 1, 1, 0; top 8,963, 872, 346, 3, 0
      - partition 1,802.7; top 5,185.6
+   * - signoff-run-9, first top build
+     - f671fe1, 12 threads, empty build folder
+     - frlt_lane and frlt_top, release 1.3 (the elastic buffer's hold)
+     - partition to views; top through global routing, stopped in detailed routing's first pass: 105.0 ps estimated clock slew on a net that a split had loaded, 390.6 ps estimated data slew on a BUFx5_SL with 43 loads
+     - not read
+     - not measured
+     - not measured
+     - 0
+     - not routed
+     - not measured
+   * - signoff-run-9
+     - 478fdb3 (global-route stage redone from the clock tree), 12 threads; partition sign-off at 54e18f6
+     - frlt_lane and frlt_top, release 1.3
+     - partition finished and judged (see the record); top global route with 51.0 ps clock and 243.9 ps data slew estimated, detailed routing's second pass at 60% when the session landed
+     - partition: see the record; top +2.4 (global-route repair, before the clock splits)
+     - not measured
+     - partition: see the record; top not measured
+     - 0
+     - top 8,884 after pass 0
+     - not measured

@@ -15,12 +15,16 @@ keep-out between lanes 1 and 2, the four SRAMs above it as two mirrored pairs, a
 straps are hidden. Final database after the ECO stage, commit 9a5ecf5; drawn from signoff-run-8's build, the picture is
 byte-identical to the one that signoff-run-7's build gave.*
 
-**Status.** Release 1.3 is **not yet signed off**: its layout, signoff-run-9 (runs/signoff-run-9.rst), had not
-finished when this was written, and that row stands in `signoff/pending`. Release 1.3 is release 1.2's RTL with one
-repair: after a core reset the elastic buffer holds its write side in reset, and reads nothing, until a probe has made
-eight round trips into the lane clock and back, so it no longer trusts lane-clock registers that a stopped clock left
-at their power-up values (the plan, section Elastic buffer). The top's global-route stage also runs design repair once
-more after timing repair and splits clock nets with two or more loads.
+**Status.** Release 1.3 is **not yet signed off**. Release 1.3 is release 1.2's RTL with one repair: after a core
+reset the elastic buffer holds its write side in reset, and reads nothing, until a probe has made eight round trips
+into the lane clock and back, so it no longer trusts lane-clock registers that a stopped clock left at their power-up
+values (the plan, section Elastic buffer). The top's global-route stage also runs design repair once more after timing
+repair and splits clock nets with two or more loads. Its layout run, signoff-run-9 (runs/signoff-run-9.rst), finished
+the partition, and was in the top's detailed routing (third pass) when this was written. On the partition the
+sign-off command passes 27 checks and fails only its record check, since `runs/signoff.csv` still holds release 1.2's
+figures (two more timing exceptions, 3.3% more wire) and no `--record` run was made; setup +12.1 ps, hold +13.5 ps, die
+3,269.2 um2 against 3,320, mutants 30 of 30 (runs/frlt_lane_signoff_run9.txt). The project's own partition checks
+pass. That row stands in `signoff/pending`.
 
 The last finished layout is release 1.2's, of commit 9a5ecf5 (tag v1.2), which `make signoff` from a clean checkout
 with an empty build folder signed off in signoff-run-8 (runs/signoff-run-8.rst): SIGNOFF PASS at both levels and in
